@@ -1,0 +1,25 @@
+{
+  "top": "iex",
+  "files": [
+    "rtl/iex_pkg.sv",
+    "rtl/iex_clock_gate.sv",
+    "rtl/iex_synchronizer.sv",
+    "rtl/iex_payload_ram.sv",
+    "rtl/iex.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.851, "target_ns": 0.851},
+    {"port": "pclk", "period_ns": 4.0, "target_ns": 4.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": "model/iex_model.sv",
+  "macros": [{"name": "fakeregfile_32x46", "model": ["model/macros/fakeregfile_32x46.sv"]}],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/iex_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
