@@ -1,0 +1,664 @@
+Chinle-IEX interface
+====================
+
+Chinle-IEX executes integer operations for one out-of-order core in four ALU lanes. The scheduler writes
+operation payloads into each lane's payload store at dispatch, issues them later by entry index with a source
+code for each operand, and receives every result seven cycles after the issue. Loads write the register file
+through two load ports. An APB3 register block on its own clock holds the lane enables and the event counters.
+This document gives what is seen at the ports and registers, fully enough to verify the block from. The
+specification (Chinle-IEX specification) explains how it is built.
+
+``L`` is the parameter ``NUM_LANES`` (4 planned, 2 to 5 accepted). Every field is a packed vector in lane-major
+order, with lane 0 in the low bits, so field ``f`` of lane ``k`` with width ``w`` is ``f[w*k +: w]``. Load ports
+are packed the same way with port 0 in the low bits.
+
+
+Clocks and cycles
+-----------------
+
+The block has two clocks, ``clk`` (period 0.851 ns) and ``pclk`` (4.0 ns), which are asynchronous to each other.
+Every port is sampled or launched on the rising edge of its clock. Every interface input is captured in a
+register right after its pin, and every output leaves from a register.
+
+We count cycles per port. Cycle *n* of a port is the clock period that ends with the rising edge at which the port
+register captures the pins, so a request "in cycle *n*" is on the pins during that period. An issue in cycle *c*
+gives its result on the result port in cycle *c*\ +7.
+
+
+Ports
+-----
+
+Widths are given for ``L`` lanes, with the value for ``L`` = 4 in parentheses. Edge is the side of the block
+where the pins stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 8 9 8 43
+
+   * - Port
+     - Width
+     - Dir
+     - Edge
+     - Clock
+     - Meaning
+   * - ``clk``
+     - 1
+     - in
+     - south-west corner
+     -
+     - core clock
+   * - ``rst_n``
+     - 1
+     - in
+     - south
+     - ``clk``
+     - core reset, active low, synchronized inside
+   * - ``pclk``
+     - 1
+     - in
+     - south
+     -
+     - APB clock
+   * - ``presetn``
+     - 1
+     - in
+     - south
+     - ``pclk``
+     - APB reset, active low, synchronized inside
+   * - ``dispatch_valid``
+     - L (4)
+     - in
+     - north
+     - ``clk``
+     - write one payload entry in this lane
+   * - ``dispatch_entry``
+     - 5L (20)
+     - in
+     - north
+     - ``clk``
+     - payload entry index, 0 to 31
+   * - ``dispatch_op``
+     - 10L (40)
+     - in
+     - north
+     - ``clk``
+     - operation code and flags (see Operations)
+   * - ``dispatch_imm``
+     - 32L (128)
+     - in
+     - north
+     - ``clk``
+     - immediate, sign-extended to 64 bits wherever it is used
+   * - ``dispatch_src1_tag``
+     - 6L (24)
+     - in
+     - north
+     - ``clk``
+     - physical register of operand 1
+   * - ``dispatch_src2_tag``
+     - 6L (24)
+     - in
+     - north
+     - ``clk``
+     - physical register of operand 2
+   * - ``dispatch_dst_tag``
+     - 6L (24)
+     - in
+     - north
+     - ``clk``
+     - destination physical register
+   * - ``dispatch_rob``
+     - 8L (32)
+     - in
+     - north
+     - ``clk``
+     - reorder-buffer index, returned with the result
+   * - ``issue_valid``
+     - L (4)
+     - in
+     - north
+     - ``clk``
+     - issue one payload entry in this lane
+   * - ``issue_entry``
+     - 5L (20)
+     - in
+     - north
+     - ``clk``
+     - payload entry index, 0 to 31
+   * - ``issue_src1_sel``
+     - 4L (16)
+     - in
+     - north
+     - ``clk``
+     - source code of operand 1 (see Operand sources)
+   * - ``issue_src2_sel``
+     - 4L (16)
+     - in
+     - north
+     - ``clk``
+     - source code of operand 2
+   * - ``load_valid``
+     - 2
+     - in
+     - west
+     - ``clk``
+     - load writeback on load port 0 or 1
+   * - ``load_tag``
+     - 12
+     - in
+     - west
+     - ``clk``
+     - destination physical register of each load port
+   * - ``load_data``
+     - 128
+     - in
+     - west
+     - ``clk``
+     - load data, bit *i* of each port at the height of slice *i*
+   * - ``result_valid``
+     - L (4)
+     - out
+     - east
+     - ``clk``
+     - one operation completes in this lane
+   * - ``result_write``
+     - L (4)
+     - out
+     - east
+     - ``clk``
+     - the result was written to ``result_tag`` (the write flag of the operation)
+   * - ``result_tag``
+     - 6L (24)
+     - out
+     - east
+     - ``clk``
+     - destination physical register
+   * - ``result_data``
+     - 64L (256)
+     - out
+     - east
+     - ``clk``
+     - resolved result value, bit *i* at the height of slice *i*
+   * - ``result_rob``
+     - 8L (32)
+     - out
+     - east
+     - ``clk``
+     - reorder-buffer index from the payload
+   * - ``result_taken``
+     - L (4)
+     - out
+     - east
+     - ``clk``
+     - branch taken
+   * - ``apb_psel``
+     - 1
+     - in
+     - south
+     - ``pclk``
+     - APB3 select
+   * - ``apb_penable``
+     - 1
+     - in
+     - south
+     - ``pclk``
+     - APB3 enable (access phase)
+   * - ``apb_pwrite``
+     - 1
+     - in
+     - south
+     - ``pclk``
+     - APB3 write
+   * - ``apb_paddr``
+     - 12
+     - in
+     - south
+     - ``pclk``
+     - APB3 byte address
+   * - ``apb_pwdata``
+     - 32
+     - in
+     - south
+     - ``pclk``
+     - APB3 write data
+   * - ``apb_prdata``
+     - 32
+     - out
+     - south
+     - ``pclk``
+     - APB3 read data
+   * - ``apb_pready``
+     - 1
+     - out
+     - south
+     - ``pclk``
+     - APB3 ready, high for one cycle at the end of each access
+   * - ``apb_pslverr``
+     - 1
+     - out
+     - south
+     - ``pclk``
+     - APB3 error, valid while ``apb_pready`` is high
+   * - ``scan_en``
+     - 1
+     - in
+     - south
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - 17
+     - in
+     - south
+     -
+     - chain inputs, chains 0 to 15 on ``clk``, chain 16 on ``pclk``
+   * - ``scan_out``
+     - 17
+     - out
+     - south
+     -
+     - chain outputs, meaningful in shift mode only
+
+``rst_n``, ``presetn`` and ``scan_en`` are not registered at their pins. Each reset enters a two-flop synchronizer,
+and ``scan_en`` reaches the scan-enable pins and clock-gate test enables through buffers only. ``scan_out`` is
+driven 0 in the RTL, and the chains are stitched after placement.
+
+
+Operations
+----------
+
+``dispatch_op`` holds a 6-bit operation code and four flags.
+
+=========  ============  ==================================================================
+Bits       Name          Meaning
+=========  ============  ==================================================================
+[5:0]      operation     operation code (tables below)
+[6]        write         the result is written to the destination register
+[7]        zero 1        operand 1 is zero
+[8]        zero 2        operand 2 is zero
+[9]        immediate 2   operand 2 is the sign-extended immediate
+=========  ============  ==================================================================
+
+When a zero or immediate flag is set, that operand ignores its source code and is taken from the lane's own
+register-read stage as zero or as the immediate. When both zero 2 and immediate 2 are set, operand 2 is zero. The
+write flag alone decides whether the register file is written, for every operation code.
+
+In the formulas, ``a`` and ``b`` are the 64-bit values of operand 1 and operand 2, arithmetic wraps modulo 2^64,
+``zext32(x)`` is ``{32'b0, x[31:0]}``, ``sext32(x)`` is ``{{32{x[31]}}, x[31:0]}``, ``<<`` and ``>>`` are logical
+shifts, ``>>>`` is an arithmetic shift, and a comparison gives 1 or 0. ``s`` is ``b[5:0]`` and ``w`` is ``b[4:0]``.
+Immediate forms (ADDI, ANDI, SLLI, SLTI, ADDIW, SLLI.UW and the others) use the same code with the immediate flag
+set. LUI is ADD with the zero 1 and immediate flags set and the immediate holding ``imm20 << 12`` as 32 bits, and
+LI and MV are ADD with a zero operand.
+
+The add class produces a redundant (sum, carry) pair in EX1 that dependent adds can use in the next cycle.
+
+=======  ============  ====================================  ==========================
+Code     Operation     ``result_data``                       Operand 1 may be redundant
+=======  ============  ====================================  ==========================
+0x00     ADD           ``a + b``                             yes
+0x01     SUB           ``a - b``                             yes
+0x02     SH1ADD        ``(a << 1) + b``                      yes
+0x03     SH2ADD        ``(a << 2) + b``                      yes
+0x04     SH3ADD        ``(a << 3) + b``                      yes
+0x05     ADD.UW        ``zext32(a) + b``                     no
+0x06     SH1ADD.UW     ``(zext32(a) << 1) + b``              no
+0x07     SH2ADD.UW     ``(zext32(a) << 2) + b``              no
+0x08     SH3ADD.UW     ``(zext32(a) << 3) + b``              no
+=======  ============  ====================================  ==========================
+
+Operand 2 of every add-class operation may be redundant. The resolved class takes two resolved operands and is
+computed in EX2.
+
+=======  ============  ===================================================
+Code     Operation     ``result_data``
+=======  ============  ===================================================
+0x10     AND           ``a & b``
+0x11     OR            ``a | b``
+0x12     XOR           ``a ^ b``
+0x13     SLL           ``a << s``
+0x14     SRL           ``a >> s``
+0x15     SRA           ``$signed(a) >>> s``
+0x16     SLT           ``$signed(a) < $signed(b)``
+0x17     SLTU          ``a < b`` (unsigned)
+0x18     ADDW          ``sext32(a + b)``
+0x19     SUBW          ``sext32(a - b)``
+0x1a     SLLW          ``sext32(a[31:0] << w)``
+0x1b     SRLW          ``sext32(a[31:0] >> w)``
+0x1c     SRAW          ``sext32($signed(a[31:0]) >>> w)``
+0x1d     SLLI.UW       ``zext32(a) << s``
+=======  ============  ===================================================
+
+A branch gives ``{63'b0, taken}`` as its result value and raises ``result_taken`` when its condition holds.
+
+=======  ============  ===================================================
+Code     Operation     Condition (``taken``)
+=======  ============  ===================================================
+0x20     BEQ           ``a == b``
+0x21     BNE           ``a != b``
+0x22     BLT           ``$signed(a) < $signed(b)``
+0x23     BGE           ``$signed(a) >= $signed(b)``
+0x24     BLTU          ``a < b`` (unsigned)
+0x25     BGEU          ``a >= b`` (unsigned)
+=======  ============  ===================================================
+
+Any other operation code gives result value 0 and ``result_taken`` 0, and still completes and writes when its
+write flag is set. ``result_taken`` is 1 only for a branch whose condition holds. JAL, JALR and AUIPC need the PC,
+which the payload does not hold, and are executed outside the block.
+
+
+Dispatch and issue
+------------------
+
+A dispatch in cycle *n* writes payload entry ``dispatch_entry`` of its lane at the end of cycle *n*\ +1. An issue
+in cycle *m* reads its entry at the end of cycle *m*\ +1. An issue may therefore name an entry from the cycle after
+its dispatch on the port. Every lane accepts one dispatch and one issue per cycle, with no back-pressure, and
+every accepted issue completes exactly once.
+
+========  =============================================================================================
+Cycle     Issue in cycle *c* (stage names as in the specification)
+========  =============================================================================================
+*c*       request on ``issue_*``, captured at the end of the cycle
+*c*\ +1   payload read address to the macros (PR)
+*c*\ +2   payload word and source codes registered (PL)
+*c*\ +3   register-file read with write-through, zero and immediate select (RR)
+*c*\ +4   bypass select, shift, inversion, 4:2 compression (EX1)
+*c*\ +5   resolution adder, logic, shifts, compares, branch condition (EX2)
+*c*\ +6   register-file write and result port register load (WB)
+*c*\ +7   ``result_valid`` high with ``result_write``, ``result_tag``, ``result_data``, ``result_rob``,
+          ``result_taken``
+========  =============================================================================================
+
+``result_valid`` is high for one cycle for each accepted issue. While it is low, ``result_write``,
+``result_tag``, ``result_data``, ``result_rob`` and ``result_taken`` hold the values of the lane's last completion.
+Issuing an entry that was never written since power-up, or since a core reset, is not allowed. Its completion
+carries unknown values and its register write may land on any register.
+
+
+Load writebacks
+---------------
+
+A load in cycle *n* sits in its load register during cycle *n*\ +1, where operands can select it, and is written
+to register ``load_tag`` at the end of cycle *n*\ +1. Each load port accepts one load per cycle.
+
+
+Operand sources
+---------------
+
+Each operand of an issue names one source with a 4-bit code. The scheduler chooses the code from the distance
+between producer and consumer.
+
+============================  =================  ====================================================
+Code                          ``L`` = 4          Source
+============================  =================  ====================================================
+0                             0                  register file through this lane's RR register (or zero, or the immediate, by the flags)
+1 to ``L``                    1 to 4             EX1 register of lane code-1 (redundant pair)
+``L``\ +1 to 2\ ``L``         5 to 8             EX2 register of lane code-``L``-1 (resolved)
+2\ ``L``\ +1, 2\ ``L``\ +2    9, 10              load register 0, 1 (resolved)
+above 2\ ``L``\ +2            11 to 15           the constant 0
+============================  =================  ====================================================
+
+Let the producer be issued in cycle *p* and the consumer in cycle *q*. The consumer's EX1 cycle is *q*\ +4 and the
+producer's is *p*\ +4. Each source holds the producer's value in these cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - Producer
+     - Consumer issue
+     - Code
+   * - add class (0x00 to 0x08)
+     - *q* = *p*\ +1
+     - EX1 of the producer's lane, only for an operand that may be redundant
+   * - any operation
+     - *q* = *p*\ +2
+     - EX2 of the producer's lane
+   * - any operation with the write flag set
+     - *q* >= *p*\ +3
+     - 0, by write-through when *q* = *p*\ +3
+   * - load in cycle *n*
+     - *q* = *n*\ -3
+     - load register of that port
+   * - load in cycle *n*
+     - *q* >= *n*\ -2
+     - 0, by write-through when *q* = *n*\ -2
+
+A consumer can thus issue in the cycle after an add it depends on, and two cycles after any other operation. ADDW
+and SUBW use the compressor but are not add class, and their EX1 register does not hold a usable result. Note that
+a consumer may issue before the load it depends on appears on the port.
+
+An operand that may be redundant takes both rails of an EX1 source. An operand that needs a resolved value takes
+the sum rail alone. Every other source gives a carry rail of 0.
+
+
+Registers and collisions
+------------------------
+
+The register file has 64 registers of 64 bits, and all 64 are usable because zero operands come from the flags.
+It is not reset, and reading a register that was never written gives an unknown value. The payload store is not
+reset either. A core reset keeps both, but a dispatch or register write still in flight when the reset takes effect
+may or may not land, so the scheduler treats every entry and register as unwritten after a core reset.
+
+Where requests meet on one address or resource, the outcome is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - dispatch and issue of one entry of one lane in the same port cycle
+     - the issue reads the entry's old contents, and the next issue of that entry reads the new ones
+   * - dispatch and issue of one entry in different lanes
+     - independent, since every lane has its own payload store
+   * - two register-file writes to one register in one cycle (lane and lane, lane and load, load and load)
+     - the highest writer wins, in the order load 1, load 0, lane ``L``-1, down to lane 0
+   * - a write and a read of one register in one cycle
+     - the read returns the new value, with the same priority among writers
+   * - a lane write (issue in cycle *c*) and a load write (load in cycle *n*) in the same write cycle
+     - they meet when *n* = *c*\ +5, and the load wins
+   * - a source code that does not hold the operand
+     - the operand is whatever the source holds (below), and the result follows from it
+   * - a dispatch or issue to a disabled lane
+     - dropped, with no payload write, no completion and no count
+   * - a request on a port while its domain is in reset
+     - dropped
+   * - an APB access to a counter while the core is in reset
+     - PSLVERR, decided once at the start of the access (see APB register block)
+   * - a counter preset and a counter event in the same cycle
+     - the counter takes the preset value, and that cycle's event is lost
+   * - a core reset and a counter preset in the same cycle
+     - the counter is cleared
+
+A source that does not hold the operand gives what it holds. The EX1 register of an add-class operation, or of
+ADDW or SUBW, holds a pair whose sum modulo 2^64 is operand 1 after its shift or zero extension plus operand 2 after
+its negation for SUB and SUBW. Its sum rail alone is not specified. The EX1 register of a resolved-class operation
+or branch holds operand 1 in the sum rail and operand 2 in the carry rail, unshifted. The EX2 register holds the
+result value of the lane's last operation. A load register holds the data of its port's last accepted load. The RR,
+EX1, EX2 and load registers load only when a valid operation or load passes through them and hold their value
+otherwise. After a core reset their contents are unspecified until they are loaded.
+
+
+APB register block
+------------------
+
+The block is an APB3 completer on ``pclk``. ``apb_paddr`` is a byte address that must match a register address
+exactly. The requester keeps the address, direction and write data stable from the setup phase to the end of the
+access, as APB3 requires.
+
+Access timing
+~~~~~~~~~~~~~
+
+The block serves an access when its registered ``apb_psel`` and ``apb_penable`` are both high. It does not need to
+see the setup phase. ``apb_pready`` is high for exactly one cycle and ends the access. ``apb_pslverr`` is high only in
+that cycle, for an access that failed. After ``apb_pready`` the block waits until its registered ``apb_penable`` is
+low before it serves another access.
+
+Counting the setup cycle as cycle 1, with ``apb_penable`` high from cycle 2, an access to CONTROL, STATUS, CONFIG, a
+counter high half, a counter low-half write, or one that fails, has ``apb_pready`` high in cycle 4 and so has two wait
+states. A counter low-half read or a counter high-half write crosses into the ``clk`` domain and has
+``apb_pready`` high in a cycle from 7 to 10, depending on the phase of the two clocks. Back-to-back accesses need
+no idle cycle between them.
+
+``apb_prdata`` is loaded when an access ends, with the read value for a read without error and with 0 for a write
+or a failed access. It holds that value until the next access ends.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 10 60
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x000
+     - CONTROL
+     - RW
+     - [``L``-1:0] lane enables, reset all ones. Other bits read 0, and writes to them are ignored.
+   * - 0x004
+     - STATUS
+     - RO
+     - [``L``-1:0] lane enables as the core sees them, synchronized back into ``pclk``. [16] core in reset,
+       synchronized into ``pclk``. Other bits read 0.
+   * - 0x008
+     - CONFIG
+     - RO
+     - [3:0] ``NUM_LANES``. Other bits read 0.
+   * - 0x100 + 8\ *n*
+     - COUNT\ *n* low
+     - RW
+     - bits [31:0] of counter *n*
+   * - 0x104 + 8\ *n*
+     - COUNT\ *n* high
+     - RW
+     - bits [47:32] of a counter in [15:0]. Bits [31:16] read 0, and writes to them are ignored.
+
+Counter *n* runs from 0 to 3\ ``L``\ +1 (0 to 13 for ``L`` = 4), so the counters occupy 0x100 to
+0x100 + 8(3\ ``L``\ +1) + 4. Any other address, and any write to STATUS or CONFIG, ends with PSLVERR and has no
+effect. A counter access of either half, read or write, that starts while STATUS[16] is 1 ends with PSLVERR and
+moves nothing. An access starts in the cycle in which the block first sees its registered ``apb_psel`` and
+``apb_penable`` both high.
+
+Counters
+~~~~~~~~
+
+=====================  ===================================================================================
+Counter *n*            Event
+=====================  ===================================================================================
+3\ *k*                 operations issued in lane *k*: an issue accepted at the port register
+3\ *k*\ +1             redundant operands forwarded in lane *k*: each operand of a valid operation in EX1
+                       whose source code, after the flags, is 1 to ``L`` (0, 1 or 2 per cycle)
+3\ *k*\ +2             branches taken in lane *k*: a valid branch in EX2 whose condition holds
+3\ ``L``               load writebacks: loads accepted at the port registers (0, 1 or 2 per cycle)
+3\ ``L``\ +1           cycles: every ``clk`` cycle out of core reset
+=====================  ===================================================================================
+
+*k* runs from 0 to ``L``-1. Counters are 48 bits wide and wrap. A core reset clears them, and an APB reset does not.
+
+A 48-bit value is read and written in two halves, and the order matters:
+
+* A low-half read of counter *n* copies all 48 bits of counter *n*, taken at one ``clk`` edge, into the APB side's
+  read register and returns bits [31:0].
+* A high-half read returns bits [47:32] of the read register, from the last low-half read of whichever counter,
+  with no crossing. Low half first, then high half, gives one consistent 48-bit value. A high half read first
+  returns the upper bits of the previous low-half read (0 after an APB reset).
+* A low-half write stores ``apb_pwdata`` in a staging register, with no crossing and no change to any counter.
+* A high-half write of counter *n* presets counter *n* to ``{apb_pwdata[15:0], staging}`` in one ``clk`` cycle.
+  Low half first, then high half, gives one consistent preset. A high-half write alone uses whatever the staging
+  register holds (0 after an APB reset).
+
+Counting continues from the preset value in the cycle after the preset.
+
+
+Lane enables
+------------
+
+A lane enable is a power control, and software changes it only while the scheduler keeps that lane idle. Each
+CONTROL bit crosses into ``clk`` through its own synchronizer, so two bits changed by one write may reach the core
+in different cycles. A change of CONTROL reaches the lane within three ``clk`` cycles of the CONTROL register's
+update, and STATUS shows it within three ``pclk`` cycles after that. A disabled lane drops dispatch and issue
+requests. Operations accepted before the enable fell complete normally, and the lane's clocks then stop.
+
+To disable lane *k*, software:
+
+1. stops scheduling lane *k*, so that no dispatch or issue goes to it,
+2. waits until every operation issued to lane *k* has completed on the result port (seven cycles after its last
+   issue),
+3. clears CONTROL[*k*].
+
+To enable lane *k*, software:
+
+1. sets CONTROL[*k*],
+2. reads STATUS until STATUS[*k*] is 1,
+3. dispatches the lane's entries again,
+4. lets the scheduler issue to lane *k*.
+
+A request that breaks these sequences is dropped as above. A dropped issue never completes, and a consumer that
+selects the disabled lane's EX1 or EX2 register gets its old contents.
+
+
+Resets
+------
+
+Each reset is asserted and released on its own, and each enters its domain through a two-flop synchronizer. Every
+other flop resets synchronously. ``rst_n`` and ``presetn`` must each stay low for at least two cycles of their own
+clock. After power-up, both resets are applied before the block is used. Until the first APB reset the lane
+enables in the core are unknown, and a core reset still clears every lane.
+
+Let E0 be the first ``clk`` edge at which ``rst_n`` is sampled high after a reset. The core leaves reset after edge
+E1, and the first dispatch, issue and load accepted are those in the cycle that ends at edge E2. The first result
+of such an issue appears seven cycles later. Likewise, let Q0 be the first ``pclk`` edge at which ``presetn`` is
+sampled high. The APB block leaves reset after edge Q1 and first sees a registered access in the cycle after edge
+Q2, so an access whose access phase is on the pins in the cycle ending at Q2, or one already waiting since an
+earlier cycle, ends with ``apb_pready`` high in the cycle after edge Q3. An access that was waiting when reset
+ended is served exactly once.
+
+When ``rst_n`` is first sampled low at edge A0, requests up to the cycle ending at A1 are still accepted. From
+edge A2 the core is in reset, every operation that has not yet reached the result port is discarded, and the
+``result_*`` outputs are 0. ``presetn`` acts in the same way on ``pclk``, and an access in progress is abandoned
+without ``apb_pready``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * -
+     - Core reset (``rst_n``) alone
+     - APB reset (``presetn``) alone
+   * - ports of the domain
+     - dispatch, issue and load requests dropped, and ``result_*`` outputs at 0
+     - no access served, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` 0
+   * - pipelines and counters
+     - every lane's pipeline cleared, a disabled lane's too, and the counters cleared
+     - counters keep counting, and the read and staging registers are cleared
+   * - lane enables
+     - kept as CONTROL has them
+     - CONTROL returns to all ones, and the enables in the core follow within three ``clk`` cycles
+   * - register file and payload
+     - kept, but treated as unwritten (see Registers and collisions)
+     - not affected
+   * - counter handshake
+     - its core side keeps working, because only the APB reset clears it
+     - core side returns to idle, and a preset in flight lands whole or not at all
+   * - other domain
+     - STATUS[16] reads 1, and CONTROL, STATUS and CONFIG accesses are served
+     - operations continue, and lanes that software had disabled become enabled
+
+A core reset that meets a counter access has one of two outcomes. If STATUS[16] was 1 when the access started, it
+ends with PSLVERR. Otherwise it completes without error, and a read returns the 48 bits that counter *n* held at
+one ``clk`` edge, which is the count before the reset or 0, never a mix. A preset that meets the reset is lost, and
+the counter is 0.
+
+After either reset every output register is 0: ``result_valid``, ``result_write``, ``result_tag``,
+``result_data``, ``result_rob``, ``result_taken``, ``apb_prdata``, ``apb_pready`` and ``apb_pslverr``. No output
+is unknown after reset.
+
+
+Scan
+----
+
+In shift mode ``scan_en`` is 1 and both clocks run at 5.0 ns. Every clock gate is open, chains 0 to 15 shift on
+``clk`` and chain 16 on ``pclk``, and no chain crosses between the domains. In functional mode ``scan_en`` is 0. The
+payload contents are lost in scan test.
