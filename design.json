@@ -5,6 +5,17 @@
     "rtl/iex_clock_gate.sv",
     "rtl/iex_synchronizer.sv",
     "rtl/iex_payload_ram.sv",
+    "rtl/iex_carry_save_adder.sv",
+    "rtl/iex_compressor.sv",
+    "rtl/iex_bypass.sv",
+    "rtl/iex_shifter.sv",
+    "rtl/iex_execute.sv",
+    "rtl/iex_lane.sv",
+    "rtl/iex_payload.sv",
+    "rtl/iex_regfile.sv",
+    "rtl/iex_load.sv",
+    "rtl/iex_counters.sv",
+    "rtl/iex_apb.sv",
     "rtl/iex.sv"
   ],
   "inc": [],
