@@ -1,8 +1,8 @@
 // APB3 completer on pclk with the lane enables, lane status and the counter window. An access is
 // served when the registered PSEL and PENABLE are both high, answered with a one-cycle PREADY,
 // and the block then waits for the registered PENABLE to fall. Counter reads and presets cross
-// into the core through a 4-phase request and acknowledge, and the index, direction and preset
-// value change only while both are low.
+// into the core through a 4-phase request and acknowledge. The index, direction and preset value
+// never change while a request is up, since the core has taken them once it acknowledges.
 module iex_apb
   import iex_pkg::*;
 #(
@@ -157,6 +157,15 @@ module iex_apb
               prdata_q <= is_status ? status_value : config_value;
               pready_q <= 1'b1;
               state <= DONE;
+            end else if (is_counter && !core_in_reset && pwrite_q && !counter_high) begin
+              staging <= pwdata_q;
+              prdata_q <= '0;
+              pready_q <= 1'b1;
+              state <= DONE;
+            end else if (is_counter && !core_in_reset && !pwrite_q && counter_high) begin
+              prdata_q <= 32'(read_high);
+              pready_q <= 1'b1;
+              state <= DONE;
             end else if (is_counter && !core_in_reset) begin
               state <= ARM;
             end else begin
@@ -168,27 +177,16 @@ module iex_apb
           end
         end
 
-        // Wait for the previous handshake to finish before touching what crosses
+        // A new request waits until the previous acknowledge has fallen
         ARM: begin
           if (!acknowledge_sync) begin
-            if (pwrite_q && !counter_high) begin
-              staging <= pwdata_q;
-              prdata_q <= '0;
-              pready_q <= 1'b1;
-              state <= DONE;
-            end else if (!pwrite_q && counter_high) begin
-              prdata_q <= 32'(read_high);
-              pready_q <= 1'b1;
-              state <= DONE;
-            end else begin
-              request_q <= 1'b1;
-              request_index_q <= paddr_q[7:3];
-              request_write_q <= pwrite_q;
-              if (pwrite_q) begin
-                preset_high <= pwdata_q[15:0];
-              end
-              state <= REQUEST;
+            request_q <= 1'b1;
+            request_index_q <= paddr_q[7:3];
+            request_write_q <= pwrite_q;
+            if (pwrite_q) begin
+              preset_high <= pwdata_q[15:0];
             end
+            state <= REQUEST;
           end
         end
 

@@ -50,7 +50,9 @@ module iex_counters
     .sync_out(request_sync)
   );
 
-  assign start = request_sync & ~acknowledge_q;
+  // A request seen while the APB reset holds this side is ignored, because the APB block may
+  // raise one from an abandoned access in the pclk cycles before its own reset takes hold.
+  assign start = request_sync & ~acknowledge_q & ~handshake_reset;
 
   // Acknowledge
   always_ff @(posedge clk) begin
