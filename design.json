@@ -25,7 +25,16 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {
+    "top": "iex_tb",
+    "files": ["model/iex_model.sv", "tb/iex_tb_pkg.sv", "tb/iex_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 5,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=random", "+test=random +seed=7", "+test=core_reset", "+test=apb_reset",
+                 "+test=counters", "+test=collisions", "+test=lane_enable", "+test=zero_operand", "+test=power_up"]
+  },
   "spec": "doc/specification.rst",
   "model": "model/iex_model.sv",
   "macros": [{"name": "fakeregfile_32x46", "model": ["model/macros/fakeregfile_32x46.sv"]}],
