@@ -1,0 +1,177 @@
+# Chinle-IEX build: synthesis and the layout flow, stage by stage
+
+NUM_CORES ?= 4
+NUM_LANES ?= 5
+
+BUILD = build/iex
+SYNTH_DIR = $(BUILD)/synth
+REPORT_DIR = $(BUILD)/reports
+STAMP_DIR = $(BUILD)/stamps
+VIEW_DIR = $(BUILD)/views
+
+# The RTL as the design description lists it
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC = constraints/iex_func.sdc
+SHIFT_SDC = constraints/iex_shift.sdc
+SYNTH_NETLIST = $(SYNTH_DIR)/iex_synth.v
+
+include tools/flow.mk
+
+.PHONY: synth floorplan place cts route eco final gds views early clean FORCE
+
+# Content stamps
+# Each stage depends on a stamp that holds a hash of its inputs' contents and settings. The
+# stamp is rewritten only when that hash changes, so a fresh checkout, whose files all carry
+# new dates, redoes no stage whose inputs are the same. Make reads the stamp's date again
+# after its recipe, so an unchanged stamp leaves the stage as it is.
+define stamp
+$(STAMP_DIR)/$(1).sha: $(2) FORCE
+	@mkdir -p $(STAMP_DIR)
+	@{ echo '$(3)'; sha256sum $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+FLOW_SETTINGS = flow/config.mk tools/flow.mk
+FLOORPLAN_SCRIPTS = $(addprefix flow/,floorplan.tcl layout_plan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
+PLACE_SCRIPTS = $(addprefix flow/,layout_plan.tcl slices.tcl scan_stitch.tcl place_repair.tcl report_timing.tcl)
+CTS_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/report_timing.tcl
+ROUTE_SCRIPTS = flow/route.tcl flow/report_timing.tcl
+ECO_SCRIPTS = flow/eco.tcl
+FINAL_SCRIPTS = flow/route_final.tcl flow/route_report.tcl
+VIEW_SCRIPTS = flow/views.tcl
+
+$(eval $(call stamp,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk,NUM_LANES=$(NUM_LANES)))
+$(eval $(call stamp,floorplan,$(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_SETTINGS) $(FLOORPLAN_SCRIPTS)))
+$(eval $(call stamp,place,$(BUILD)/floorplan/iex_floorplan.odb $(FLOW_SETTINGS) $(PLACE_SCRIPTS)))
+$(eval $(call stamp,cts,$(BUILD)/place/iex_place.odb $(FUNC_SDC) $(FLOW_SETTINGS) $(CTS_SCRIPTS)))
+$(eval $(call stamp,route,$(BUILD)/cts/iex_cts.odb $(FLOW_SETTINGS) $(ROUTE_SCRIPTS)))
+$(eval $(call stamp,eco,$(BUILD)/route/iex_route.odb $(FUNC_SDC) $(FLOW_SETTINGS) $(ECO_SCRIPTS)))
+$(eval $(call stamp,final,$(BUILD)/eco/iex_eco.odb $(FLOW_SETTINGS) $(FINAL_SCRIPTS)))
+$(eval $(call stamp,gds,$(BUILD)/final/iex_final.def $(FLOW_SETTINGS)))
+$(eval $(call stamp,views,$(BUILD)/final/iex_final.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SETTINGS) $(VIEW_SCRIPTS)))
+
+# The stage outputs that the stamps above hash
+$(BUILD)/floorplan/iex_floorplan.odb: $(BUILD)/floorplan/iex_floorplan.def
+$(BUILD)/place/iex_place.odb: $(BUILD)/place/iex_place.def
+$(BUILD)/cts/iex_cts.odb: $(BUILD)/cts/iex_cts.def
+$(BUILD)/route/iex_route.odb: $(BUILD)/route/iex_route.def
+$(BUILD)/eco/iex_eco.odb: $(BUILD)/eco/iex_eco.def
+$(BUILD)/final/iex_final.odb: $(BUILD)/final/iex_final.def
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha
+	mkdir -p $(SYNTH_DIR)
+	$(RUN_SYNTHESIS)
+	cat $(SYNTH_DIR)/threshold.rpt
+
+# Floorplan: outline, macros, pins, taps and power grid
+floorplan: $(BUILD)/floorplan/iex_floorplan.def
+
+$(BUILD)/floorplan/iex_floorplan.def: $(STAMP_DIR)/floorplan.sha
+	mkdir -p $(FLOW_RESULTS) $(@D)
+	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_MAKE) do-1_synth do-floorplan
+	$(call save_stage,2_floorplan,floorplan)
+
+# Placement: global placement, repair and detailed placement, then timing at SS
+place: $(BUILD)/place/iex_place.def
+
+$(BUILD)/place/iex_place.def: $(STAMP_DIR)/place.sha
+	mkdir -p $(@D) $(REPORT_DIR)
+	$(FLOW_MAKE) do-place
+	$(call save_stage,3_place,place)
+	$(call stage_timing,3_place,place)
+
+# Clock tree, with setup and hold repair at both corners on the constraints read again
+cts: $(BUILD)/cts/iex_cts.def
+
+$(BUILD)/cts/iex_cts.def: $(STAMP_DIR)/cts.sha
+	mkdir -p $(@D) $(REPORT_DIR)
+	$(FLOW_MAKE) do-cts
+	$(call save_stage,4_cts,cts)
+	$(call stage_timing,4_cts,cts)
+
+# Global routing with repair on its parasitics, detailed routing and filler cells
+route: $(BUILD)/route/iex_route.def
+
+$(BUILD)/route/iex_route.def: $(STAMP_DIR)/route.sha
+	mkdir -p $(@D) $(REPORT_DIR)
+	$(FLOW_MAKE) do-route
+	$(call save_stage,5_route,route)
+	$(call stage_timing,5_route,route)
+
+# Repair on extracted parasitics of the routed layout, then routing of what changed
+eco: $(BUILD)/eco/iex_eco.def
+
+$(BUILD)/eco/iex_eco.def: $(STAMP_DIR)/eco.sha
+	mkdir -p $(@D) $(REPORT_DIR)
+	$(call LAYOUT_RUN,flow/eco.tcl) REPORT=$(CURDIR)/$(REPORT_DIR)/eco.rpt
+	cp $(FLOW_RESULTS)/5_eco.odb $(BUILD)/eco/iex_eco.odb
+	cp $(FLOW_RESULTS)/5_eco.sdc $(BUILD)/eco/iex_eco.sdc
+	mv $(FLOW_RESULTS)/5_eco.def $@
+	cat $(REPORT_DIR)/eco.rpt
+
+# Final database, DEF, netlist and parasitics, with timing at both corners
+final: $(BUILD)/final/iex_final.def
+
+$(BUILD)/final/iex_final.def: $(STAMP_DIR)/final.sha
+	mkdir -p $(@D) $(REPORT_DIR)
+	cp $(FLOW_RESULTS)/5_eco.odb $(FLOW_RESULTS)/6_1_fill.odb
+	cp $(FLOW_RESULTS)/5_eco.sdc $(FLOW_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/5_eco.sdc $(FLOW_RESULTS)/6_final.sdc
+	$(FLOW_MAKE) do-6_report
+	rm -f $(REPORT_DIR)/final_timing.rpt
+	$(call LAYOUT_RUN,flow/route_report.tcl) MODE=func MODE_SDC=$(CURDIR)/$(FUNC_SDC) \
+	  REPORT=$(CURDIR)/$(REPORT_DIR)/final_timing.rpt
+	$(call LAYOUT_RUN,flow/route_report.tcl) MODE=shift MODE_SDC=$(CURDIR)/$(SHIFT_SDC) \
+	  REPORT=$(CURDIR)/$(REPORT_DIR)/final_timing.rpt
+	cp $(FLOW_RESULTS)/6_final.odb $(BUILD)/final/iex_final.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(BUILD)/final/iex_final.sdc
+	cp $(FLOW_RESULTS)/6_final.v $(BUILD)/final/iex_final.v
+	cp $(FLOW_RESULTS)/6_final.def $@
+	grep -A3 '^mode' $(REPORT_DIR)/final_timing.rpt
+
+# GDS, merged from the final DEF and the cell layouts
+gds: $(BUILD)/final/iex_final.gds
+
+$(BUILD)/final/iex_final.gds: $(STAMP_DIR)/gds.sha
+	$(FLOW_MAKE) do-gds
+	cp $(FLOW_RESULTS)/6_final.gds $@
+
+# Hand-off views: abstract LEF, Liberty at SS and FF, netlist, parasitics and constraints
+views: $(VIEW_DIR)/iex.lef
+
+$(VIEW_DIR)/iex.lef: $(STAMP_DIR)/views.sha $(BUILD)/final/iex_final.gds
+	mkdir -p $(VIEW_DIR)
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEW_DIR)/iex_func_model.sdc
+	grep -v '^set_driving_cell' $(SHIFT_SDC) > $(VIEW_DIR)/iex_shift_model.sdc
+	$(call LAYOUT_RUN,flow/views.tcl) VIEW_CORNER=slow VIEW_MODE=func VIEW_DIR=$(CURDIR)/$(VIEW_DIR)
+	$(call LAYOUT_RUN,flow/views.tcl) VIEW_CORNER=fast VIEW_MODE=func VIEW_DIR=$(CURDIR)/$(VIEW_DIR)
+	$(call LAYOUT_RUN,flow/views.tcl) VIEW_CORNER=slow VIEW_MODE=shift VIEW_DIR=$(CURDIR)/$(VIEW_DIR)
+	cp $(BUILD)/final/iex_final.gds $(VIEW_DIR)/iex.gds
+	cp $(BUILD)/final/iex_final.v $(VIEW_DIR)/iex.v
+	ls -l $(VIEW_DIR)
+
+# Early sign-off on the placed layout
+early: $(BUILD)/place/iex_place.def
+	signoff run signoff/iex.toml --early $< --out $(BUILD)/early
+
+clean:
+	rm -rf $(BUILD)
+
+# Saving a stage: its database, constraints and a DEF copy
+define save_stage
+	cp $(FLOW_RESULTS)/$(1).odb $(BUILD)/$(2)/iex_$(2).odb
+	cp $(FLOW_RESULTS)/$(1).sdc $(BUILD)/$(2)/iex_$(2).sdc
+	$(FLOW_MAKE) $(1).odb.def
+	mv $(FLOW_RESULTS)/$(1).odb.def $(BUILD)/$(2)/iex_$(2).def
+endef
+
+# Timing of a saved stage at SS in the functional mode
+define stage_timing
+	$(call LAYOUT_RUN,flow/report_timing.tcl) STAGE=$(1) REPORT=$(CURDIR)/$(REPORT_DIR)/$(2)_timing.rpt
+	sed -n 2,9p $(REPORT_DIR)/$(2)_timing.rpt
+endef

@@ -1,0 +1,95 @@
+# Repair of the routed layout on extracted parasitics
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+set report $::env(REPORT)
+
+# Parasitics for each corner
+# ASAP7 has one set of extraction rules, so both corners read the same file. Each reads it
+# by name, since a file read once for all corners left the fast corner's hold off by a few ps.
+proc read_parasitics {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Constraints as sign-off reads them, with the port budgets from the routed tree
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(CONSTRAINTS_FUNC)
+  set_propagated_clock [all_clocks]
+}
+
+proc summary {title} {
+  set channel [open $::env(REPORT) a]
+  puts $channel "$title"
+  foreach corner $::env(CORNERS) {
+    puts $channel [format "  %-5s setup wns %7.1f tns %9.1f  hold wns %7.1f tns %9.1f" $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+  close $channel
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(REPORT)
+}
+
+# Layout signature: every cell with its master and place
+proc layout_signature {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    lappend cells [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return [lsort -index 0 $cells]
+}
+
+close [open $report w]
+set spef $::env(RESULTS_DIR)/5_eco.spef
+read_parasitics $spef
+read_constraints
+summary "before repair"
+
+# Repair of slew, capacitance, setup and hold
+# Filler cells leave while cells are sized and added, and come back after routing.
+remove_fillers
+set before [layout_signature $block]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental
+
+# Routing of what changed
+# A layout that the repair left as it was keeps its wires, and only its fillers return.
+set changed [expr {[layout_signature $block] ne $before}]
+if {$changed} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Router rules on the whole layout
+set drc_report $::env(REPORTS_DIR)/5_eco_check.rpt
+drt::check_drc -output_file $drc_report
+set channel [open $drc_report]
+set violations [regexp -all -line {violation type} [read $channel]]
+close $channel
+set channel [open $report a]
+puts $channel "layout changed by the repair: [expr {$changed ? {yes} : {no}}]"
+puts $channel "router violations: $violations"
+close $channel
+
+# Timing after the repair
+if {$changed} {
+  read_parasitics $spef
+  read_constraints
+}
+summary "after repair"
+
+orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_eco.sdc
+write_def $::env(RESULTS_DIR)/5_eco.def

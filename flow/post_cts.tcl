@@ -1,0 +1,57 @@
+# Non-default rule on the root levels
+# From each clock port, every net of the buffer tree above the clock gates that drives no
+# register gets the double width and spacing rule. Nets at the registers keep the default
+# rule, since they are many and short.
+set block [ord::get_db_block]
+set root_rule [$block findNonDefaultRule clock_root]
+set root_nets 0
+foreach port {clk pclk} {
+  set pending [list [[$block findBTerm $port] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set drives_register 0
+    set next {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV)} $master_name]} {
+        foreach pin [$inst getITerms] {
+          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            lappend next [$pin getNet]
+          }
+        }
+      } elseif {![regexp {^ICG} $master_name]} {
+        set drives_register 1
+      }
+    }
+    if {!$drives_register} {
+      $net setNonDefaultRule $root_rule
+      incr root_nets
+    }
+    lappend pending {*}$next
+  }
+}
+puts "Clock nets under the root rule: $root_nets"
+
+# Port budgets after the tree
+# The constraints count port delays from the mean clock arrival at the registers, which is
+# known only once the tree stands. They are read again here, and the timing repair that the
+# tree step skips runs on them, so that ports are neither padded for hold nor left late.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_FUNC)
+estimate_parasitics -placement
+repair_timing_helper
+
+# Legalize what repair moved or added
+detailed_placement
+estimate_parasitics -placement
+
+# Tree figures at each corner
+foreach corner $::env(CORNERS) {
+  report_clock_skew -corner $corner -digits 1
+}
+report_clock_min_period

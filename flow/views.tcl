@@ -1,0 +1,37 @@
+# Hand-off views of the final layout, one corner and one mode per session
+# With several corners loaded, a timing model takes the slow clock-to-output at the fast corner
+# too, which hides hold at the top, so each corner gets a session of its own.
+
+set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
+set views $::env(VIEW_DIR)
+
+# Libraries of the one corner
+if {$corner eq "slow"} {
+  set libraries $::env(SLOW_LIB_FILES)
+} else {
+  set libraries $::env(FAST_LIB_FILES)
+}
+foreach lib $libraries {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# Constraints without the driving cells
+# The driving cell of the clock port would be counted into every arc of the model, and the
+# top's own drivers take its place.
+set ::clock_tree_built 1
+read_sdc $views/iex_${mode}_model.sdc
+set_propagated_clock [all_clocks]
+write_sdc $views/iex_${mode}.sdc
+
+if {$mode eq "func"} {
+  # The model holds the tree's own latency, not the source's
+  set_clock_latency -source 0 [all_clocks]
+  write_timing_model -library_name iex_$corner -cell_name iex $views/iex_$corner.lib
+  file copy -force $::env(RESULTS_DIR)/6_final.spef $views/iex_$corner.spef
+  if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/iex.lef
+  }
+}
