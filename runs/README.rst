@@ -1,0 +1,17 @@
+Runs
+====
+
+Each row is one run of the flow at full size that decided something. Slack is at SS in the
+functional mode, in ps, from the layout tool's estimate at the stage reached unless the row
+says sign-off. A commit with an asterisk is the nearest one; the run was made on the working tree
+just before it. Area is the standard-cell area without taps and fill. A record of each run
+with its cause and outcome is in the file named in the first column.
+
+=====================  ==========  ===========  ======  =====  ======  ========  =====  ==========
+Run                    Commit      Stage        WNS     TNS    Hold    Overflow  DRC    Area (um2)
+=====================  ==========  ===========  ======  =====  ======  ========  =====  ==========
+``lanes.rst`` 4 lanes  653cfea*    placement    +33.9   0      +4.9    n/a       n/a    10,283
+``repair.rst``         653cfea*    placement    -77     n/a    n/a     n/a       n/a    n/a
+``lanes.rst`` 5 lanes  6b018a5     placement    +23.2   0      +20.3   n/a       n/a    13,347
+``floorplan.rst``      6b018a5     placement    +32.5   0      +8.7    n/a       n/a    11,298
+=====================  ==========  ===========  ======  =====  ======  ========  =====  ==========
