@@ -32,6 +32,7 @@ module iex_counters
 
   logic                     request_sync;
   logic                     acknowledge_q;
+  logic                     request_armed;
   logic                     start;
   logic [COUNTER_WIDTH-1:0] hold_q;
   logic [COUNTER_WIDTH-1:0] selected;
@@ -50,9 +51,19 @@ module iex_counters
     .sync_out(request_sync)
   );
 
-  // A request seen while the APB reset holds this side is ignored, because the APB block may
-  // raise one from an abandoned access in the pclk cycles before its own reset takes hold.
-  assign start = request_sync & ~acknowledge_q & ~handshake_reset;
+  // Request armed
+  // After the APB reset this side acts only on a request that it has first seen low, because
+  // the APB block may raise one from an abandoned access in the pclk cycles before its own reset
+  // takes hold, and that request can still be up when this side leaves reset.
+  always_ff @(posedge clk) begin
+    if (handshake_reset) begin
+      request_armed <= 1'b0;
+    end else if (!request_sync) begin
+      request_armed <= 1'b1;
+    end
+  end
+
+  assign start = request_sync & request_armed & ~acknowledge_q & ~handshake_reset;
 
   // Acknowledge
   always_ff @(posedge clk) begin
