@@ -1,14 +1,14 @@
 Chinle-IEX interface
 ====================
 
-Chinle-IEX executes integer operations for one out-of-order core in four ALU lanes. The scheduler writes
+Chinle-IEX executes integer operations for one out-of-order core in five ALU lanes. The scheduler writes
 operation payloads into each lane's payload store at dispatch, issues them later by entry index with a source
 code for each operand, and receives every result seven cycles after the issue. Loads write the register file
 through two load ports. An APB3 register block on its own clock holds the lane enables and the event counters.
 This document gives what is seen at the ports and registers, fully enough to verify the block from. The
 specification (Chinle-IEX specification) explains how it is built.
 
-``L`` is the parameter ``NUM_LANES`` (4 planned, 2 to 5 accepted). Every field is a packed vector in lane-major
+``L`` is the parameter ``NUM_LANES``, which is 5 in this design. Every field is a packed vector in lane-major
 order, with lane 0 in the low bits, so field ``f`` of lane ``k`` with width ``w`` is ``f[w*k +: w]``. Load ports
 are packed the same way with port 0 in the low bits.
 
@@ -28,7 +28,7 @@ gives its result on the result port in cycle *c*\ +7.
 Ports
 -----
 
-Widths are given for ``L`` lanes, with the value for ``L`` = 4 in parentheses. Edge is the side of the block
+Widths are given for ``L`` lanes, with the value for ``L`` = 5 in parentheses. Edge is the side of the block
 where the pins stand.
 
 .. list-table::
@@ -66,73 +66,73 @@ where the pins stand.
      - ``pclk``
      - APB reset, active low, synchronized inside
    * - ``dispatch_valid``
-     - L (4)
+     - L (5)
      - in
      - north
      - ``clk``
      - write one payload entry in this lane
    * - ``dispatch_entry``
-     - 5L (20)
+     - 5L (25)
      - in
      - north
      - ``clk``
      - payload entry index, 0 to 31
    * - ``dispatch_op``
-     - 10L (40)
+     - 10L (50)
      - in
      - north
      - ``clk``
      - operation code and flags (see Operations)
    * - ``dispatch_imm``
-     - 32L (128)
+     - 32L (160)
      - in
      - north
      - ``clk``
      - immediate, sign-extended to 64 bits wherever it is used
    * - ``dispatch_src1_tag``
-     - 6L (24)
+     - 6L (30)
      - in
      - north
      - ``clk``
      - physical register of operand 1
    * - ``dispatch_src2_tag``
-     - 6L (24)
+     - 6L (30)
      - in
      - north
      - ``clk``
      - physical register of operand 2
    * - ``dispatch_dst_tag``
-     - 6L (24)
+     - 6L (30)
      - in
      - north
      - ``clk``
      - destination physical register
    * - ``dispatch_rob``
-     - 8L (32)
+     - 8L (40)
      - in
      - north
      - ``clk``
      - reorder-buffer index, returned with the result
    * - ``issue_valid``
-     - L (4)
+     - L (5)
      - in
      - north
      - ``clk``
      - issue one payload entry in this lane
    * - ``issue_entry``
-     - 5L (20)
+     - 5L (25)
      - in
      - north
      - ``clk``
      - payload entry index, 0 to 31
    * - ``issue_src1_sel``
-     - 4L (16)
+     - 4L (20)
      - in
      - north
      - ``clk``
      - source code of operand 1 (see Operand sources)
    * - ``issue_src2_sel``
-     - 4L (16)
+     - 4L (20)
      - in
      - north
      - ``clk``
@@ -156,37 +156,37 @@ where the pins stand.
      - ``clk``
      - load data, bit *i* of each port at the height of slice *i*
    * - ``result_valid``
-     - L (4)
+     - L (5)
      - out
      - east
      - ``clk``
      - one operation completes in this lane
    * - ``result_write``
-     - L (4)
+     - L (5)
      - out
      - east
      - ``clk``
      - the result was written to ``result_tag`` (the write flag of the operation)
    * - ``result_tag``
-     - 6L (24)
+     - 6L (30)
      - out
      - east
      - ``clk``
      - destination physical register
    * - ``result_data``
-     - 64L (256)
+     - 64L (320)
      - out
      - east
      - ``clk``
      - resolved result value, bit *i* at the height of slice *i*
    * - ``result_rob``
-     - 8L (32)
+     - 8L (40)
      - out
      - east
      - ``clk``
      - reorder-buffer index from the payload
    * - ``result_taken``
-     - L (4)
+     - L (5)
      - out
      - east
      - ``clk``
@@ -387,13 +387,14 @@ Each operand of an issue names one source with a 4-bit code. The scheduler choos
 between producer and consumer.
 
 ============================  =================  ====================================================
-Code                          ``L`` = 4          Source
+Code                          ``L`` = 5          Source
 ============================  =================  ====================================================
-0                             0                  register file through this lane's RR register (or zero, or the immediate, by the flags)
-1 to ``L``                    1 to 4             EX1 register of lane code-1 (redundant pair)
-``L``\ +1 to 2\ ``L``         5 to 8             EX2 register of lane code-``L``-1 (resolved)
-2\ ``L``\ +1, 2\ ``L``\ +2    9, 10              load register 0, 1 (resolved)
-above 2\ ``L``\ +2            11 to 15           the constant 0
+0                             0                  register file through this lane's RR register (or
+                                                 zero, or the immediate, by the flags)
+1 to ``L``                    1 to 5             EX1 register of lane code-1 (redundant pair)
+``L``\ +1 to 2\ ``L``         6 to 10            EX2 register of lane code-``L``-1 (resolved)
+2\ ``L``\ +1, 2\ ``L``\ +2    11, 12             load register 0, 1 (resolved)
+above 2\ ``L``\ +2            13 to 15           the constant 0
 ============================  =================  ====================================================
 
 Let the producer be issued in cycle *p* and the consumer in cycle *q*. The consumer's EX1 cycle is *q*\ +4 and the
@@ -464,10 +465,11 @@ Where requests meet on one address or resource, the outcome is:
      - dropped
    * - an APB access to a counter while the core is in reset
      - PSLVERR, decided once at the start of the access (see APB register block)
-   * - a counter preset and a counter event in the same cycle
-     - the counter takes the preset value, and that cycle's event is lost
-   * - a core reset and a counter preset in the same cycle
-     - the counter is cleared
+   * - a counter preset and an event counted at the same ``clk`` edge (see Counters)
+     - the counter takes the preset value, and that event is lost
+   * - a counter preset that reaches the core while the core is in reset
+     - the preset is lost and the counter is 0, and the access ends without PSLVERR if it started while STATUS[16]
+       was 0
 
 A source that does not hold the operand gives what it holds. The EX1 register of an add-class operation, or of
 ADDW or SUBW, holds a pair whose sum modulo 2^64 is operand 1 after its shift or zero extension plus operand 2 after
@@ -491,13 +493,27 @@ Access timing
 The block serves an access when its registered ``apb_psel`` and ``apb_penable`` are both high. It does not need to
 see the setup phase. ``apb_pready`` is high for exactly one cycle and ends the access. ``apb_pslverr`` is high only in
 that cycle, for an access that failed. After ``apb_pready`` the block waits until its registered ``apb_penable`` is
-low before it serves another access.
+low before it serves another access. An access starts in the cycle in which the block first sees its registered
+``apb_psel`` and ``apb_penable`` both high.
 
-Counting the setup cycle as cycle 1, with ``apb_penable`` high from cycle 2, an access to CONTROL, STATUS, CONFIG, a
-counter high half, a counter low-half write, or one that fails, has ``apb_pready`` high in cycle 4 and so has two wait
-states. A counter low-half read or a counter high-half write crosses into the ``clk`` domain and has
-``apb_pready`` high in a cycle from 7 to 10, depending on the phase of the two clocks. Back-to-back accesses need
-no idle cycle between them.
+Counting the setup cycle as cycle 1, with ``apb_penable`` high from cycle 2, ``apb_pready`` is high in this cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Access
+     - Cycle
+   * - CONTROL, STATUS or CONFIG, counter high-half read, counter low-half write, and any access that fails
+     - 4
+   * - counter low-half read, counter high-half write
+     - 8
+
+An access of the first kind has two wait states. One of the second kind crosses into the ``clk`` domain. Its
+request leaves at the end of cycle 4, and the acknowledge returns within four ``clk`` cycles, which is less than one
+``pclk`` period, so with the functional clocks the cycle does not depend on the phase of the two clocks. The block
+raises a request only after it has seen the previous acknowledge low, which with these clocks is always the case by
+cycle 4 of the next access. Back-to-back accesses need no idle cycle between them.
 
 ``apb_prdata`` is loaded when an access ends, with the read value for a read without error and with 0 for a write
 or a failed access. It holds that value until the next access ends.
@@ -525,7 +541,7 @@ Register map
    * - 0x008
      - CONFIG
      - RO
-     - [3:0] ``NUM_LANES``. Other bits read 0.
+     - ``NUM_LANES`` in [3:0], so it reads 5. Other bits read 0.
    * - 0x100 + 8\ *n*
      - COUNT\ *n* low
      - RW
@@ -535,27 +551,47 @@ Register map
      - RW
      - bits [47:32] of a counter in [15:0]. Bits [31:16] read 0, and writes to them are ignored.
 
-Counter *n* runs from 0 to 3\ ``L``\ +1 (0 to 13 for ``L`` = 4), so the counters occupy 0x100 to
-0x100 + 8(3\ ``L``\ +1) + 4. Any other address, and any write to STATUS or CONFIG, ends with PSLVERR and has no
-effect. A counter access of either half, read or write, that starts while STATUS[16] is 1 ends with PSLVERR and
-moves nothing. An access starts in the cycle in which the block first sees its registered ``apb_psel`` and
-``apb_penable`` both high.
+Counter *n* runs from 0 to 3\ ``L``\ +1 (0 to 16 for ``L`` = 5), so the counters occupy 0x100 to
+0x100 + 8(3\ ``L``\ +1) + 4 (0x184). These accesses end with PSLVERR and have no effect:
+
+* an address that is not a multiple of 4,
+* a counter number from 3\ ``L``\ +2 to 31 (0x188 to 0x1FC),
+* any other address outside the map,
+* a write to STATUS or CONFIG,
+* a counter access of either half, read or write, that starts while STATUS[16] is 1.
 
 Counters
 ~~~~~~~~
 
-=====================  ===================================================================================
-Counter *n*            Event
-=====================  ===================================================================================
-3\ *k*                 operations issued in lane *k*: an issue accepted at the port register
-3\ *k*\ +1             redundant operands forwarded in lane *k*: each operand of a valid operation in EX1
-                       whose source code, after the flags, is 1 to ``L`` (0, 1 or 2 per cycle)
-3\ *k*\ +2             branches taken in lane *k*: a valid branch in EX2 whose condition holds
-3\ ``L``               load writebacks: loads accepted at the port registers (0, 1 or 2 per cycle)
-3\ ``L``\ +1           cycles: every ``clk`` cycle out of core reset
-=====================  ===================================================================================
+Each event is counted one cycle after the register that signals it loads. The table gives the ``clk`` edge at
+which it is counted, in port cycles, for an operation issued in cycle *c* and a load in cycle *n*.
 
-*k* runs from 0 to ``L``-1. Counters are 48 bits wide and wrap. A core reset clears them, and an APB reset does not.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Counter *n*
+     - Event
+     - Counted at the end of cycle
+   * - 3\ *k*
+     - operations issued in lane *k*: an issue accepted at the port register
+     - *c*\ +2
+   * - 3\ *k*\ +1
+     - redundant operands forwarded in lane *k*: each operand of a valid operation in EX1 whose source code,
+       after the flags, is 1 to ``L`` (0, 1 or 2 a cycle)
+     - *c*\ +5
+   * - 3\ *k*\ +2
+     - branches taken in lane *k*: a valid branch whose condition holds
+     - *c*\ +7, the cycle in which ``result_taken`` is high
+   * - 3\ ``L`` (15)
+     - load writebacks: loads accepted at the port registers (0, 1 or 2 a cycle)
+     - *n*\ +2
+   * - 3\ ``L``\ +1 (16)
+     - cycles
+     - every cycle out of core reset, from the one that ends at E2
+
+*k* runs from 0 to ``L``-1, and E2 is the edge defined under Resets. Counters are 48 bits wide and wrap. A core
+reset clears them, and an APB reset does not.
 
 A 48-bit value is read and written in two halves, and the order matters:
 
@@ -565,11 +601,12 @@ A 48-bit value is read and written in two halves, and the order matters:
   with no crossing. Low half first, then high half, gives one consistent 48-bit value. A high half read first
   returns the upper bits of the previous low-half read (0 after an APB reset).
 * A low-half write stores ``apb_pwdata`` in a staging register, with no crossing and no change to any counter.
-* A high-half write of counter *n* presets counter *n* to ``{apb_pwdata[15:0], staging}`` in one ``clk`` cycle.
+* A high-half write of counter *n* presets counter *n* to ``{apb_pwdata[15:0], staging}`` at one ``clk`` edge.
   Low half first, then high half, gives one consistent preset. A high-half write alone uses whatever the staging
   register holds (0 after an APB reset).
 
-Counting continues from the preset value in the cycle after the preset.
+A preset replaces the count, so an event counted at the same edge is lost. Counting continues from the preset value
+at the next edge.
 
 
 Lane enables
@@ -612,8 +649,8 @@ E1, and the first dispatch, issue and load accepted are those in the cycle that 
 of such an issue appears seven cycles later. Likewise, let Q0 be the first ``pclk`` edge at which ``presetn`` is
 sampled high. The APB block leaves reset after edge Q1 and first sees a registered access in the cycle after edge
 Q2, so an access whose access phase is on the pins in the cycle ending at Q2, or one already waiting since an
-earlier cycle, ends with ``apb_pready`` high in the cycle after edge Q3. An access that was waiting when reset
-ended is served exactly once.
+earlier cycle, ends with ``apb_pready`` high in the cycle after edge Q3, or after edge Q7 if it crosses into the
+``clk`` domain. An access that was waiting when reset ended is served exactly once.
 
 When ``rst_n`` is first sampled low at edge A0, requests up to the cycle ending at A1 are still accepted. From
 edge A2 the core is in reset, every operation that has not yet reached the result port is discarded, and the
@@ -641,7 +678,8 @@ without ``apb_pready``.
      - not affected
    * - counter handshake
      - its core side keeps working, because only the APB reset clears it
-     - core side returns to idle, and a preset in flight lands whole or not at all
+     - core side returns to idle and ignores requests while the reset lasts, and a preset in flight lands whole or
+       not at all
    * - other domain
      - STATUS[16] reads 1, and CONTROL, STATUS and CONFIG accesses are served
      - operations continue, and lanes that software had disabled become enabled

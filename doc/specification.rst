@@ -2,39 +2,54 @@ Chinle-IEX specification
 ========================
 
 Chinle-IEX is the integer execution cluster of one core of a 64-bit out-of-order server processor. It executes
-RV64I integer operations and the Zba shift-adds in four ALU lanes, at one operation per lane per cycle, and runs a
+RV64I integer operations and the Zba shift-adds in five ALU lanes, at one operation per lane per cycle, and runs a
 chain of dependent adds at one add per cycle. To reach that at 1.175 GHz in ASAP7, adds keep their results in binary
 stored-carry form, two bits per digit, and forward them unresolved to the next add. A resolution adder in each lane
 gives the binary result one stage later. The block is closed flat, as one level, at the SS corner (0.63 V, 100 C)
 with a 0.851 ns core clock.
 
 What is seen at the ports and registers, with every timing and collision rule, is in the Chinle-IEX interface
-document. This document explains how the block is built and derives its sizes and margins. Figures marked as
-estimates come from hand calculation before any synthesis, and the runs replace them.
+document. This document explains how the block is built and derives its sizes and margins. Each measured figure
+names the run that gave it, and the runs are listed in the run table (Runs). Figures marked as estimates come from
+hand calculation or rest on the payload macro's typical-only timing view.
 
 
 Units
 -----
 
+``NUM_LANES`` (``L``) sets the size. The specification accepts 2 to 5 lanes, and we build 5. Formulas below hold
+for any ``L``, and the values in parentheses are those for ``L`` = 5.
+
 ==========================  =================================================================================
 Unit                        Content
 ==========================  =================================================================================
-payload store, per lane     two ``fakeregfile_32x46`` macros (1R1W, 32 x 46) behind a wrapper, holding 32
-                            entries of 92 bits: operation and flags 10, immediate 32, three tags 18, reorder
-                            index 8, and 24 spare bits written 0
-register file               64 registers of 64 bits in flops, 2L read ports (8), L+2 write ports (6), one clock
-                            gate per register, write-through to every read port
-bypass                      2L operand selects (8), the sum rail from 2L+3 sources (11), the carry rail from the
-                            L EX1 sources
-lane, four of them          PL and RR control, EX1 bypass select and 4:2 compressor, EX2 resolution adder and
+payload store, per lane     two ``fakeregfile_32x46`` macros (1R1W, 32 x 46) behind a wrapper, 2L (10) in all,
+                            holding 32 entries of 92 bits: operation and flags 10, immediate 32, three tags 18,
+                            reorder index 8, and 24 spare bits written 0
+register file               64 registers of 64 bits in flops, 2L (10) read ports, L+2 (7) write ports, one
+                            clock gate per register, write-through to every read port
+bypass                      2L (10) operand selects, the sum rail from 2L+3 (13) sources, the carry rail from
+                            the L (5) EX1 sources
+lane, L of them             PL and RR control, EX1 bypass select and 4:2 compressor, EX2 resolution adder and
                             ALU, WB and result port register
-APB block                   ``pclk`` domain, lane enables, lane status, 3L+2 event counters of 48 bits, APB3
-                            with wait states and PSLVERR
+APB block                   ``pclk`` domain, lane enables, lane status, 3L+2 (17) event counters of 48 bits,
+                            APB3 with wait states and PSLVERR
 crossings                   two-flop synchronizers for the lane enables and each domain's reset status, and a
                             four-phase handshake for counter access
 ==========================  =================================================================================
 
-``NUM_LANES`` (``L``) sets the size. We plan 4, and 2 to 5 are accepted once the first synthesis gives the area.
+The lane count comes from the first synthesis of the full RTL, which we sized against the specification's estimate
+of about 85,000 placed cells (lane count record):
+
+============  ==================  ===================
+Lanes         Synthesized cells   Placed cells
+============  ==================  ===================
+3             42,979              not placed
+4             58,676              67,723
+5             70,341              82,985
+============  ==================  ===================
+
+Five lanes come within about 2,000 cells of the estimate, and four fall about 17,000 short.
 
 
 Pipeline
@@ -49,12 +64,12 @@ Cycle  Stage  Work
 =====  =====  ===================================================================================================
 0      port   ``issue_*`` captured in the IS register
 1      PR     IS register drives the payload read address, which the macros capture at the end of the cycle
-2      PL     payload word captured in the PL register beside the register file's read decoders, source codes
-              decoded to one-hot, flags force codes to 0
+2      PL     payload word captured in the PL register, register-file read tags predecoded beside the register
+              file, source codes decoded to one-hot, flags force codes to 0
 3      RR     register-file read of both tags with write-through of this cycle's writes, zero and immediate select,
-              RR registers
-4      EX1    bypass select of both operands (11 sources, two rails), left shift by 0 to 3, inversion for subtract,
-              4:2 compression, EX1 register
+              EX1 controls decoded, RR registers
+4      EX1    bypass select of both operands (2L+3 sources, two rails), left shift by 0 to 3, inversion for
+              subtract, 4:2 compression, EX1 register
 5      EX2    resolution adder, logic, shifts, compares, branch condition, W-form sign extension, EX2 register
 6      WB     EX2 register writes the register file and loads the result port register
 7      port   result on ``result_*``
@@ -63,14 +78,14 @@ Cycle  Stage  Work
 Issue to result is 7 cycles, which is the specification's limit. The PL stage costs one of those cycles. We keep it
 because the macro's clock-to-output (218 ps in its typical-only view, 240 ps with the 10% derate) leaves too little
 of the RR cycle for the tag decode, the select broadcast over 64 bands and the 64:1 read with its wire back east.
-Without PL that path was about 90 ps short at LVT (see Timing budgets).
+Without PL that path was estimated at about 85 ps short at LVT (see Sizes and margins).
 
 Operations fall into two classes. The add class (ADD, SUB, SH1ADD to SH3ADD, ADD.UW, SH1ADD.UW to SH3ADD.UW, and
 through the flags ADDI, LUI, LI and MV) goes through the compressor in EX1, and its EX1 value is a redundant pair.
 The resolved class (logic, shifts, SLT and SLTU, all W-forms, SLLI.UW) and the branches pass their two resolved
 operands through EX1 unchanged, in the sum and carry rails, and are computed in EX2. ADDW and SUBW use the
-compressor and the resolution adder, which then sign-extends from bit 31, so their EX1 value is not a usable
-result. JAL, JALR and AUIPC need the PC, which the payload does not hold, and run outside the block.
+compressor on resolved operands and the resolution adder, which then sign-extends from bit 31, so their EX1 value is
+not a usable result. JAL, JALR and AUIPC need the PC, which the payload does not hold, and run outside the block.
 
 Flags in the payload give a zero operand for x0 sources and for LUI, and the immediate for operand 2, so no physical
 register has to hold zero and all 64 stay usable.
@@ -85,12 +100,12 @@ in which a digit is the sum of its two bits, as in RISC-V3: A RISC-V Compatible 
 Redundant Number Systems, section II.A (Number representations and encodings). A resolved value is the pair (V, 0),
 so every register-file, EX2 and load source is a valid redundant value at no cost.
 
-Addition. The EX1 stage adds two redundant operands, four vectors, with a row of 4:2 compressors. The result is again
-a pair, and no carry travels more than one digit position, so the delay does not depend on the word length. The
-same article shows this carry-save adder structure in section II.B (Basic arithmetic circuits (adders)).
-Computer arithmetic and hardware: "off the shelf" versus "custom hardware", section 3.2.2 (The FP multiplier),
-describes the 4:2 compressor as a cell and notes that its inputs are not equally fast, so the rails that arrive
-last, after the shift and the inversion, go to its faster inputs.
+Addition. The EX1 stage adds two redundant operands, four vectors, with a 4:2 compressor built of two 3:2 levels.
+The result is again a pair, and no carry travels more than one digit position, so the delay does not depend on the
+word length. The same article shows this carry-save adder structure in section II.B (Basic arithmetic circuits
+(adders)). Computer arithmetic and hardware: "off the shelf" versus "custom hardware", section 3.2.2 (The FP
+multiplier), describes the 4:2 compressor as a cell and notes that its inputs are not equally fast. In ours the
+inverted carry rail of operand 2 enters the second level, and the other three rails the first.
 
 Normalization. Redundant addition can produce digits above the word, and the RISC-V3 article, section II.D
 (Consecutive additions and normalization), keeps guard digits and condenses them after each add in constant time.
@@ -99,11 +114,13 @@ compressor simply drops every carry out of digit 63. The result fits in 64 digit
 normalization costs nothing in time.
 
 Subtraction. For a - b with b = (S, C), we use -b = ~S + 1 + ~C + 1. The compressor takes ~S and ~C, and the +2
-enters at the two free carry inputs of digit 0. The RISC-V3 article derives the same negation in section II.B.
+enters at the free bit-0 carry position of each 3:2 level. The RISC-V3 article derives the same negation in section
+II.B.
 
 Small left shifts. SH1ADD, SH2ADD and SH3ADD shift operand 1 by 1 to 3 before compression. Shifting both rails
 shifts their sum, and modulo 2^64 the digits shifted out are simply lost, so the shift is exact and costs one 4:1
 select. The RISC-V3 article, section III.A (Impact on instructions), makes the same case for shifts of up to three.
+For the .UW forms the same select takes no bits from the upper half, which gives the zero extension.
 
 What stays resolved. Sign, comparison and bit-wise operations need the binary value, which a pair gives only after
 a carry-propagate addition (RISC-V3 article, section III.A). The same holds for zero and sign extension.
@@ -116,15 +133,26 @@ and performance), names the integer subtract as the path that sets the cycle of 
 this arrangement takes out of the dependent-add loop.
 
 Resolution. EX2 adds S + C with a 64-bit carry-propagate adder. Every result leaves the block and enters the
-register file resolved.
+register file resolved. One right barrel shifter of three radix-4 levels serves every shift, with the operand of a
+left shift bit-reversed in EX1 and the result reversed back in EX2.
 
 
 Operand sources
 ---------------
 
-Each operand selects one of 2L+3 sources. Code 0 is the lane's own RR register, 1 to L the EX1 registers, L+1 to
-2L the EX2 registers, and 2L+1 and 2L+2 the two load registers. For a producer whose EX1 cycle is *t* and a consumer
-whose EX1 cycle is *u*:
+Each operand selects one of 2L+3 (13) sources with a 4-bit code. Codes above 2L+2 select nothing and give zero.
+
+==========================  =============  ==========================================================
+Code                        ``L`` = 5      Source
+==========================  =============  ==========================================================
+0                           0              the lane's own RR register (register file, zero or immediate)
+1 to L                      1 to 5         EX1 register of lane code-1, both rails
+L+1 to 2L                   6 to 10        EX2 register of lane code-L-1
+2L+1, 2L+2                  11, 12         load register 0, 1
+above 2L+2                  13 to 15       zero
+==========================  =============  ==========================================================
+
+For a producer whose EX1 cycle is *t* and a consumer whose EX1 cycle is *u*:
 
 ===============================================  ======================  ========================================
 Source                                           Holds the value at      Condition
@@ -141,14 +169,24 @@ So dependent adds issue on consecutive cycles, and every other dependency waits 
 load registers load only on a valid operation and otherwise keep their value. A source that does not hold the
 operand gives what it holds, as the interface document states.
 
+The code is decoded to a one-hot select in PL and held in the RR register, so the EX1 bypass is a flat AND-OR over
+the sources on each rail, with no decode or priority in the add loop. The carry rail select is cleared in RR for an
+operand that needs a resolved value.
+
 
 Register file
 -------------
 
-The register file holds 64 registers of 64 bits in flops. The 2L read ports are read in RR, two per lane, through
-64:1 selects. The L+2 write ports are written in WB by the lanes and by the load registers. When writers meet on
-one register, the priority is load 1, load 0, lane L-1 down to lane 0, and the read ports see the same winner by
-write-through. Each register has its own clock gate, enabled by any write to it. The register file is not reset.
+The register file holds 64 registers of 64 bits in flops. The 2L (10) read ports are read in RR, two per lane. The
+L+2 (7) write ports are written in WB by the lanes and by the load registers. When writers meet on one register,
+the priority is load 1, load 0, lane L-1 down to lane 0, and the read ports see the same winner by write-through.
+Each register has its own clock gate, enabled by any write to it. The register file is not reset.
+
+The read tags are predecoded in PL. Each read port's tag, taken from the payload word as it leaves the macro, is
+split into two 3-to-8 one-hot groups, which are registered beside the register file (16 flops per port, 160 in
+all). In RR each register's select is then one AND of two lines, and the 64:1 read is an AND-OR gather. The
+write-through compare of each read port runs beside the array read, on the tag in the lane's PL register, and a
+final 2:1 select takes the write value on a hit.
 
 
 Payload store
@@ -178,36 +216,48 @@ the lanes as the APB block has them. STATUS reports the enables as the core sees
 APB block and counters
 ----------------------
 
-The APB block is an APB3 completer on ``pclk`` with CONTROL, STATUS, CONFIG and 3L+2 counters of 48 bits (three per
-lane, then load writebacks and cycles). Its inputs are registered at the pins, and it serves an access when the
-registered PSEL and PENABLE are both high, so it never depends on having seen the setup phase. PREADY is low while
-the block is in reset, which lets an access that started just after reset wait and then be served exactly once.
+The APB block is an APB3 completer on ``pclk`` with CONTROL, STATUS, CONFIG and 3L+2 (17) counters of 48 bits
+(three per lane, then load writebacks and cycles). Its inputs are registered at the pins, and it serves an access
+when the registered PSEL and PENABLE are both high, so it never depends on having seen the setup phase. PREADY is
+low while the block is in reset, which lets an access that started just after reset wait and then be served exactly
+once. After PREADY the block waits for the registered PENABLE to fall before it serves another access.
 
-The counters live in the ``clk`` domain. A low-half read copies all 48 bits of one counter into the core's hold
-register, and the APB side captures them into its read register. A high-half read returns the held upper bits
-without crossing, so the two halves of one read belong together. A low-half write goes to a ``pclk`` staging
-register, and a high-half write sends all 48 bits across as a preset. A preset wins over an event in the same cycle.
+The counters live in the ``clk`` domain. Each event is registered once at the counters, which sit together while
+their sources are spread over the block, so every counter sees its events one cycle late. A
+preset and an event that reach one counter at the same edge give the preset value.
+
+Only two kinds of counter access cross into ``clk``. A low-half read copies all 48 bits of one counter into the
+core's hold register, and the APB side captures them into its read register. A high-half write sends the 16 written
+bits and the 32 bits of a ``pclk`` staging register across as a preset. The other two are served at once, like
+CONTROL: a high-half read returns the upper bits of the read register, so the two halves of one read belong
+together, and a low-half write fills the staging register.
 
 Each copy or preset is one four-phase handshake. The APB side holds the command, the counter index and the preset
-value in ``pclk`` flops, then raises a request. The core synchronizes the request in two flops, acts once on its
-rising edge, and raises an acknowledge, which the APB side synchronizes in two flops before it captures the hold
-register and ends the access. The request then falls, the acknowledge follows, and the APB side starts no new
-request until it sees the acknowledge low. The command and data buses are stable whenever the other side samples
-them, so they cross without synchronizers, and their paths are bounded by a maximum delay of one ``clk`` period
-instead of being timed as synchronous paths.
+value in ``pclk`` flops, waits until it sees the previous acknowledge low, and raises a request. The core
+synchronizes the request in two flops, acts once on its rising edge, and raises an acknowledge, which the APB side
+synchronizes in two flops before it captures the hold register and ends the access. The request then falls and the
+acknowledge follows. The command and data buses are stable whenever the other side samples them, so they cross
+without synchronizers, and their paths are bounded by a maximum delay of one ``clk`` period instead of being timed
+as synchronous paths. With the functional clocks the acknowledge returns within four ``clk`` cycles, less than one
+``pclk`` period, so a crossing access always ends in the same ``pclk`` cycle (the interface document gives it).
 
-The core side of the handshake, with its hold register, is reset only by the APB reset brought into ``clk`` through
-its own synchronizer, never by ``rst_n``, so a core reset cannot tear a read in flight. A counter access that starts
-while the synchronized core reset status is high ends with PSLVERR, decided once at the start.
+The core side of the handshake, with its hold register, is reset only by the APB reset brought into ``clk``
+through its own synchronizer, never by ``rst_n``, so a core reset cannot tear a read in flight. While that reset
+holds the core side, it ignores requests, because the APB block can still raise one from an abandoned access in the
+``pclk`` cycles before its own reset takes hold. A counter access that starts while the synchronized core reset
+status is high ends with PSLVERR, decided once at the start. A preset that reaches the core while it is in reset is
+lost, since the reset clears the counter, yet the access completes without error if it started before the status
+was seen.
 
 
 Clocks, resets and modes
 ------------------------
 
 ``clk`` (0.851 ns) and ``pclk`` (4.0 ns) are asynchronous. Each reset is asserted and released on its own and enters
-each domain that needs it through a two-flop synchronizer. Every other flop resets synchronously, because ASAP7 scan
-flops have no asynchronous reset. While a domain is in reset its ports drop requests. The interface document gives
-the first accepting cycle after each reset and what each reset alone does.
+each domain that needs it through a two-flop synchronizer, and each must be held low for at least two cycles of its
+own clock. Every other flop resets synchronously, because ASAP7 scan flops have no asynchronous reset. While a
+domain is in reset its ports drop requests. The interface document gives the first accepting cycle after each reset
+and what each reset alone does.
 
 ==========  ========================  ========================  =====================================
 Mode        ``clk``                   ``pclk``                  Use
@@ -216,114 +266,200 @@ func        0.851 ns                  4.0 ns                    operation, ``sca
 shift       5.0 ns                    5.0 ns                    scan shift, ``scan_en`` = 1
 ==========  ========================  ========================  =====================================
 
-Setup is timed at SS, and hold at SS and FF, with 5% OCV, setup uncertainty 25 ps and hold uncertainty 8 ps. There
-are 17 scan chains, 16 on ``clk`` and one on ``pclk``, stitched in slice order after placement. Chains do not cross
-domains, so no lockup latch is needed. ``scan_en`` reaches the scan-enable pins and clock-gate test enables through
-buffers only.
+Setup is timed at SS, and hold at SS and FF, with 5% OCV, setup uncertainty 25 ps and hold uncertainty 8 ps. The
+macro's delays take a further 10% either way, because its timing view is typical only. ``scan_en`` reaches the
+scan-enable pins and clock-gate test enables through buffers only. The resets, the synchronizer inputs, the counter
+command and preset words and the hold register are bounded by one ``clk`` period (one shift period in shift mode)
+and have no hold check.
 
 
 Clock gating
 ------------
 
 Clock gates are ASAP7 integrated clock-gate cells behind one wrapper, with the test enable on ``scan_en``. The
-register-file entries, the pipeline data registers of each lane and the port data registers are gated by their
-valid bits, and a disabled lane's gates stay closed. The pipeline valid bits are on the free clock.
+register-file entries, the read-tag predecode, the pipeline data registers of each lane, the port data registers and
+the counters are gated by their valid bits or events, and a disabled lane's gates stay closed. The pipeline valid
+bits and the cycle counter are on the free clock.
 
-A synchronous reset needs a clock edge. Every gate that feeds flops with a reset is therefore forced open while the
-core reset is asserted, whatever the valid bits and lane enables say. Without that, a lane whose gates are closed
-would keep random power-up valid bits and result data through a reset. The register file and the payload macros
-have no reset, and their gates are not forced. In shift mode every gate is open.
+A synchronous reset needs a clock edge. Every gate that feeds flops with a reset, which are the result port
+registers and the counters, is therefore forced open while the core reset is asserted, whatever the valid bits and
+lane enables say. Without that, a lane whose gates are closed would keep random power-up result data through a
+reset. The register file and the payload macros have no reset, and their gates are not forced. In shift mode every
+gate is open.
 
 
 Floorplan
 ---------
 
-The outline is a rectangle 1.5 times as wide as it is tall, about 170 x 113 um (see Sizes and margins).
+The outline is computed from the synthesized netlist before the floorplan is made. The floorplan record's run gave
+a core of 181.494 x 121.230 um (449 rows, 1.497 to 1) inside a die of 185.814 x 125.550 um. Sizes and margins
+derives it.
 
-The datapath is bit-sliced. Slice *i* is a horizontal band of whole rows, five rows (1.35 um) in the estimate, with
-bit 0 at the south and bit 63 at the top of the datapath. In every band, from west to east, lie:
+The datapath is bit-sliced. Slice *i* is a horizontal band of five rows (1.35 um), with bit 0 at the south and bit
+63 at the top. The 64 bands span y = 15.93 to 102.33 um, measured from the die's south-west corner. The 51 spare
+rows south of them are meant for the APB block and the counters, and the macro row lies north of them. The APB
+block and the counters are not fenced, and in the floorplan record's run placement put the counters in the free
+rows west of the macro row instead.
 
-#. the two load registers,
-#. the 64 register-file columns with their write selects and read selects,
-#. the RR operand registers,
-#. for lanes 0 to 3 in turn, the bypass selects and the EX1 and EX2 registers,
-#. the result port registers.
+Within the bands, a placement script finds the datapath flops by name after scan insertion, places each in the band
+of its bit and fixes it, with every flop of one column at about the same x. The five column groups run from west to
+east, each as wide as its share of the area of its flops and of the logic that feeds them, and at least as wide as
+its columns side by side. The figures are those of the floorplan record's run.
 
-Every wire of the add loop then stays inside its band, except the compressor's one-bit carry into the next band. The
-resolution adder, the shifter, the comparator and the register-file select lines run across the bands. A placement
-script finds the register-file, bypass and pipeline flops by name after scan insertion, places each in its band in
-bit order and fixes it. The remaining logic places freely. The rows south of bit 0 hold the APB block and the
-counters.
+===============  =======  ===================================================  ==========  ==========  =========
+Group            Columns  Flops per band                                       Area (um2)  Width (um)  West (um)
+===============  =======  ===================================================  ==========  ==========  =========
+load             2        both load registers                                  46.7        2.74        3.16
+register file    64       one bit of every register                            3,478.5     87.61       5.90
+operands         2L (10)  both RR operand registers of every lane              3,453.1     47.44       93.51
+lanes            4L (20)  EX1 sum, EX1 carry, EX1 shift operand and EX2 of     2,537.2     34.86       140.95
+                          each lane, lane 0 westmost
+results          L (5)    every lane's result port register                    152.4       6.84        175.81
+===============  =======  ===================================================  ==========  ==========  =========
 
-The eight payload macros stand in one row along the north edge, without rotation. ASAP7 allows only R0, R180, MX and
-MY, because fins and gates run in one direction. Each macro is 6.08 um wide and 16.8 um tall, with all its pins on
-one long edge, which faces west in R0. The two macros of a lane form a pair, the western one in MY and the eastern
-one in R0, so that their pin edges face each other across a pin channel that leads south into the bands. With 2 um
-halos each macro takes 10.08 x 20.8 um, and the row is about 81 um wide and 21 um deep. The row stands over the RR
-registers and the lanes, and the pin channels may widen if the router cannot escape them, which the 170 um edge
-leaves room for.
+That fixes 6,464 flops. The bypass selects, the compressors, the EX2 logic and the register-file read gathers place
+freely between the columns. Every wire of the add loop then stays near its band, except the compressor's one-bit
+carry into the next band. The resolution adder, the shifter, the comparator and the register-file select lines run
+across the bands.
 
-===============  =====================================================================================
-Edge             Pins
-===============  =====================================================================================
-north            ``dispatch_*`` and ``issue_*``, each lane's group above its macro pair
-west             ``load_*``, data in bit order at the height of its slice, valids and tags at the north end
-east             ``result_*``, data in bit order at the height of its slice, other fields at the north end
-south            ``apb_*``, ``scan_*``, ``rst_n``, ``pclk``, ``presetn``
-south-west       ``clk``, from the core's clock spine
-===============  =====================================================================================
+The ten payload macros stand upright in one row in the north-east corner, two per lane with lane 0 westmost. ASAP7
+allows only R0, R180, MX and MY, because fins and gates run in one direction. Each macro is 6.08 um wide and 16.8 um
+tall, with all its pins on one long edge, which faces west in R0. The two macros of a lane form a pair, the western
+one in MY and the eastern one in R0, so that their pin edges face each other across a pin channel that leads south.
+With 2 um halos each macro takes a box of 10.08 x 20.8 um, and the row is 10 x 10.08 = 100.8 um wide, from
+x = 82.85 um to the core's east edge at 183.65 um. The macros stand at y = 104.35 to 121.15 um.
+
+The row lies north of the east end of the register file and of the operand, lane and result groups. It cannot stand
+over each lane's own columns, because the lane group is only 34.9 um wide. West of the row the same 78 rows, about
+80.7 x 21.1 um, are open to free logic.
+
+Pins lie on M4 on the west and east edges and on M5 on the north and south edges, four tracks (0.192 um) apart
+unless placed by band.
+
+======  ===================================================================================  =========
+Edge    Pins                                                                                 Count
+======  ===================================================================================  =========
+north   ``issue_*`` and ``dispatch_*``, 88 per lane, each lane's group centered over its      88L (440)
+        macro pair
+west    ``load_data``, two per band at a third and two thirds of its height, then            142
+        ``load_valid`` and ``load_tag`` above the bands
+east    ``result_data``, L per band evenly spaced, then the other ``result_*`` fields        81L (405)
+        above the bands, lane by lane
+south   ``clk`` 0.5 um from the core's west edge, then ``rst_n``, ``scan_en``, the scan      120
+        pins, ``presetn``, ``pclk`` and the APB pins
+======  ===================================================================================  =========
+
+The 1,107 pins (``L`` = 5) were all placed in the floorplan record's run.
+
+
+Clock tree
+----------
 
 The clock enters at the south-west corner, farthest from the macros and the east result flops. The tree builder
-builds one balanced tree from that port, with each clock gate placed at the centre of the registers that it drives,
-the root levels on M5 to M7 under a non-default rule, and clock wire RC taken from M5. We do not start with a
+builds one balanced tree for each clock from its port, with LVT buffers of drive 4, 8 and 12 and a drive-12 root,
+aiming at 40 ps skew. Before it runs, each clock gate is moved to the mean position of the clock pins that it
+drives, so that its branch reaches them in about the same time, and clock wires are estimated with M5's resistance,
+on which the trunks run. The register-file gates drive columns that span all 64 bands, which puts them halfway up.
+
+After the tree, every net of the buffer tree above the clock gates that drives no register takes a non-default rule
+of double spacing, which halves the trunk's coupling. Its width stays the layer's own, because the kit's width
+tables on M2 to M7 allow no width between one and five times the least and the router drops a wider rule. These
+root nets route on M5 to M7. The constraints are then read again, because the port budgets count from the tree's
+mean arrival, and setup and hold are repaired at both corners with 10 ps of hold margin. We do not start with a
 hand-built trunk, because the tree builder does not balance gated branches below a trunk that it did not build.
+
+The first routed run moved 132 clock gates and gave the root rule to 68 nets. Its tree figures, from the layout
+tool's timing with extracted parasitics, are the same in both modes:
+
+======  =====  ==============  =========  ===================  ===================  ==============
+Corner  Clock  Insertion (ps)  Skew (ps)  Macro clocks (ps)    Port registers       From mean (ps)
+======  =====  ==============  =========  ===================  ===================  ==============
+SS      clk    344.0           34.7       291 to 308           1,016                15.9
+SS      pclk   164.2           2.8        none                 83                   1.2
+FF      clk    203.1           20.4       174 to 184           1,016                7.6
+FF      pclk   90.4            2.7        none                 83                   1.0
+======  =====  ==============  =========  ===================  ===================  ==============
+
+The last column is the largest distance of a port register from the mean arrival, which must stay within 30 ps.
+The limits are 380 ps insertion and 60 ps skew.
 
 
 Power grid
 ----------
 
-=========  ==========  ====================================================================
-Layer      Direction   Use
-=========  ==========  ====================================================================
-M1, M2     horizontal  followpins on every row
-M5         vertical    straps over the core, and the macro grid joining the macros' M4 pins
-M6         horizontal  straps
-M7         vertical    straps that join M6 to M8
-M8         horizontal  straps
-M9         vertical    straps that are the block's supply pins
-=========  ==========  ====================================================================
+=========  ==========  ==========  ==========  ==========================================================
+Layer      Direction   Width (um)  Pitch (um)  Use
+=========  ==========  ==========  ==========  ==========================================================
+M1, M2     horizontal  0.018       row         followpins on every row
+M5         vertical    0.12        5.4         straps over the core
+M5         vertical    0.12        1.92        macro grid over each macro, joined to its M4 pins and to M6
+M6         horizontal  0.288       5.4         straps
+M7         vertical    0.544       10.8        straps that join M6 to M8
+M8         horizontal  1.6         10.8        straps
+M9         vertical    1.6         21.6        straps that are the block's supply pins
+=========  ==========  ==========  ==========  ==========================================================
 
-M6 and M8 both run horizontally, so without M7 straps they would meet only where straps happen to overlap, and the
-cells and macros would have no path to the M9 pins. Unrotated macros keep their M4 supply pins horizontal, across the
-vertical M5 straps. Signals route on M1 to M7, with the router starting at M2, and M8 and M9 carry power only.
+Each pitch holds one VDD and one VSS strap. M6 and M8 both run horizontally, so without M7 straps they would meet
+only where straps happen to overlap, and the cells and macros would have no path to the M9 pins. The via cuts from M6
+to M7 and from M8 to M9 use wider pitches than the defaults (0.078 and 0.114 um) to keep the cuts at the kit's
+spacing. Upright macros keep their M4 supply pins horizontal, across the vertical M5 straps. Signals route on M2 to
+M7, with M1 left to the cells' pins, and M8 and M9 carry power only.
+
+
+Scan
+----
+
+The 9,401 flops become scan flops after the floorplan. After global placement they are stitched into 17 chains in
+slice order, by band from the south, snaking west to east and back. Chains 0 to 15 take the 9,226 ``clk`` flops in
+equal parts of 576 or 577, and chain 16 takes the 175 ``pclk`` flops, so no chain crosses domains and no lockup
+latch is needed. No chain ends on the first stage of a synchronizer. The scan flops have only an inverted output,
+so the chain data inverts at every flop. ``scan_en`` reaches the flops through a buffer tree built from their
+places, with at most 24 sinks per buffer. These figures are from the floorplan record's run. The payload contents
+are lost in scan test.
 
 
 Sizes and margins
 -----------------
 
-Core area (estimate). With the don't-use list and scan flops, L = 4 gives about 74,000 synthesized cells of about
-9,900 um2 (read selects 2,420, write selects 1,790, register-file flops 1,490, other flops 1,190, the rest about
-3,000). The eight macros add 8 x 6.08 x 16.8 = 817 um2. At 56% utilization the core needs
-(9,900 + 817) / 0.56 = 19,100 um2, and a 1.5:1 rectangle of that area is 169 x 113 um. We round to 170 x 113 um,
-which is 420 rows of 0.27 um. The first synthesis resets these figures.
+Outline. The outline script counts each flop at the area of its scan twin. The floorplan record's netlist gives
+11,298.1 um2 of cells and 10 x 6.08 x 16.8 = 1,021.4 um2 of macros. At the specification's 56% utilization the core
+needs (11,298.1 + 1,021.4) / 0.56 = 21,999 um2. A 1.5:1 rectangle of that area is 121.1 um tall, which rounds up
+to 449 rows of 0.27 um (121.230 um), and the width rounds up to 3,361 sites of 0.054 um (181.494 um). The core is
+22,002.5 um2 at 56.0%. The die adds 2 um on each side for the pins, rounded up to eight rows (2.16 um).
 
-Band height (estimate). 64 bands of five rows take 320 rows (86.4 um). The macro row takes 77 rows (20.8 um),
-which leaves 23 rows (6.2 um) at the south for the APB block and counters. A band of 1.35 x 170 um holds about
-230 um2. The datapath's share of the cell area, about 8,900 um2, gives about 139 um2 per band, or 61% in the bands,
-somewhat above the average, while the free logic around them sits lower.
+Rows. The macro row needs 16.8 + 2 x 2 = 20.8 um, which is 78 rows. The bands take the rest less at least eight
+south rows, (449 - 78 - 8) / 64 = 5 rows each, rounded down, so 320 rows. That leaves 51 rows (13.77 um) at the
+south. A band of 1.35 x 181.5 um holds 245 um2. The five column groups with the logic that feeds them come to
+9,668 um2, or 151 um2 per band, about 62% of a band, against 56% overall.
 
-Timing budgets at SS, LVT (estimates). The usable period is 851 - 25 = 826 ps.
+Placement and routing. The floorplan record's run reached WNS +32.5 ps, TNS 0 and worst hold +8.7 ps after
+placement. Its congestion estimate showed vertical stripes at x = 60 to 90 um, where the east end of the
+register-file columns meets the operand columns and the ten read ports gather. The first routed run continued the
+five-lane placement of the lane count record, whose outline was 182.1 x 121.5 um. After the ECO stage it had
+92,589 cells of 14,063.9 um2 (63.6% of the core) and no router violations. SLVT cells were 8.8% after routing,
+within the specification's 35%.
 
-========  ===========  ======================================================================  ========
-Stage     Budget (ps)  Path                                                                    Margin
-========  ===========  ======================================================================  ========
-PL        about 450    macro clock-to-output 240, wire to the register file, decode, setup     about 375
-RR        about 715    PL register to RR register through the register-file read               about 110
-EX1       about 570    EX1 register to EX1 register, the dependent-add loop                    about 255
-EX2       about 640    resolution adder or 64-bit shifter, result select, setup                about 185
-========  ===========  ======================================================================  ========
+Timing budgets at SS, LVT. The usable period is 851 - 25 = 826 ps. The estimates and their margins, in ps, were
+made for four lanes before synthesis. The measured slacks are the layout tool's, after placement in the repair
+record's five-lane run, and after routing, with extracted parasitics, in the first routed run.
 
-The RR path is lane 3, operand 1, into bit 0, the farthest read:
+========  ======================================================  ========  ========  ========  ===========
+Stage     Path                                                    Estimate  Margin    Placed    Routed
+========  ======================================================  ========  ========  ========  ===========
+PL        macro clock-to-output 240, wire to the register file,   450       375       not       above +26.2
+          decode, setup                                                               reported
+RR        PL register to RR register through the register-file    715       110       +46.9     +23.7
+          read
+EX1       EX1 register to EX1 register, the dependent-add loop    570       255       +84.0     above +26.2
+EX2       resolution adder or shifter, result select, setup       640       185       +23.2     above +26.2
+========  ======================================================  ========  ========  ========  ===========
+
+After routing, the five worst setup endpoints are RR operand registers (+23.7 to +26.2 ps), so every other stage
+has more. The worst path runs from the predecode register of read port 7 to bit 16 of lane 3's operand 2. Hold is
++31.2 ps at SS and +11.9 ps at FF, and setup at FF is +183.0 ps. TNS is 0 at both corners. These are estimates
+until sign-off reports its own figures, and every path through a macro rests on its typical-only view.
+
+The RR estimate is for lane 3, operand 1, into bit 0, the farthest read, with four lanes:
 
 ==========================================================  ===========
 Element                                                     ps
@@ -340,16 +476,16 @@ total                                                       715
 
 Without PL, the macro's 240 ps and 72 ps of tag wire take the place of the first line, and the path reaches
 868 ps, about 910 ps with OCV, some 85 ps over the usable period. All-SLVT would close it only with about a quarter
-of the cells in SLVT.
+of the cells in SLVT. The predecode in PL then took the tag decode off the RR path.
 
-The EX1 loop is the dependent add:
+The EX1 estimate is the dependent add with four lanes:
 
 ==========================================================  ===========
 Element                                                     ps
 ==========================================================  ===========
 EX1 register clock-to-output                                50
 broadcast to eight operands across four lanes               130
-11:1 sum-rail select (5:1 on the carry rail)                100
+11:1 sum-rail select                                        100
 shift by 0 to 3                                             45
 inversion for subtract                                      25
 4:2 compressor                                              140
@@ -359,8 +495,8 @@ setup                                                       35
 total                                                       572
 ==========================================================  ===========
 
-SLVT is kept for the add loop and the RR read, within the specification's 35% of cells. The macros need 50 ps of
-hold on every input at every corner, about two buffers per input at FF.
+Five lanes broadcast to ten operands and select among 13 sources, and the placed run still left the loop 84.0 ps.
+The macros need 50 ps of hold on every input at every corner, about two buffers per input at FF.
 
 Port budgets. The outside takes the specification's share of each period, and the block gets the rest less
 uncertainty. Port registers sit at their edge, so each uses a small part of its share.
@@ -375,19 +511,18 @@ Port            Share       Outside (ps)      Inside (ps)
 ``apb_*``       40% in/out  1,600             2,375
 ==============  ==========  ================  ================
 
-Port registers must lie within 30 ps of the mean clock arrival, since budgets count from it.
+Budgets count from the mean clock arrival at the registers (see Clock tree).
 
-Clock insertion and skew (estimates). The limits are 380 ps insertion and 60 ps skew in both modes at both corners.
-From the corner to the centre is about 85 + 57 = 142 um, about 70 ps of buffered M5 wire before the tree branches.
-Four to five buffer levels over the half-outline take about 200 ps, and the clock gate and the leaf net about 80 ps,
-so we expect about 350 ps, with about 30 ps to spare. About 90 clock gates sit in the tree (64 register-file entries,
-the lane pipeline and port registers). Skew between the two ends of the add loop stays small because both ends lie
-in one band, and the loop's 255 ps margin covers the full 60 ps.
+Clock insertion and skew. The estimate was about 70 ps of buffered M5 wire from the corner to the centre (about
+142 um), about 200 ps over four to five buffer levels, and about 80 ps for the clock gate and the leaf net, so about
+350 ps. The first routed run measured a little less (see Clock tree). Both ends of the add loop lie in one band, so
+the loop's margin is not spent on skew between distant registers.
 
-IR drop. The limit is 3% of the supply per rail, about 19 mV at 0.63 V. The block is one level, so all of it is the
-block's share, and the chip's grid above M9 needs its own. Each macro draws 2.0 mW, about 3.2 mA. We plan half of
-the drop for the followpins and the via stacks up to M5 and half for the straps from M5 to M9. The workload run's
-activity gives the logic current.
+IR drop. The limit is 3% of the supply per rail, 18.9 mV at 0.63 V. The block is one level, so all of it is the
+block's share, and the chip's grid above M9 needs its own. Each macro draws 2.0 mW, about 3.2 mA. The first routed
+run's final report gave a worst static drop of 27.0 mV (4.3%) on VDD and 15.5 mV (2.5%) on VSS at 90.7 mW in all.
+That analysis used the layout tool's default activity and the macro's typical-only power, so it is an estimate, and
+on VDD it is over the limit. The analysis with the workload run's activity and 2.0 mW per macro has not run yet.
 
 
 Verification
@@ -420,5 +555,8 @@ from issue to result. Every reset run also issues a request in exactly the first
 Status
 ------
 
-RTL freeze has not been declared. Every size and timing figure above is an estimate until the first synthesis and
-the first full pass of the flow replace it.
+RTL freeze has not been declared. The runs so far are the synthesis of three to five lanes, placement of four and
+five lanes, the floorplan record's run through placement, and the first routed run through routing, the ECO stage
+and the final report. Sign-off has not completed on any of them, so every layout figure above is the layout tool's
+estimate. The floorplan as described has no routed run in the run table yet, and the routed figures come from the
+earlier outline of 182.1 x 121.5 um. IR drop with the specification's assumptions has not been analysed.
