@@ -86,10 +86,10 @@ module iex_counters
     end
   end
 
+  // The hold register is data and has no reset, so that an APB reset in the clk domain cannot
+  // clear it while the pclk side, still out of reset, is taking a copy.
   always_ff @(posedge clk) begin
-    if (handshake_reset) begin
-      hold_q <= '0;
-    end else if (start && !request_write) begin
+    if (start && !request_write) begin
       hold_q <= selected;
     end
   end
