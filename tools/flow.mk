@@ -54,6 +54,12 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             $(FLOW_OVERRIDES) \
             -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
+# Hold repair of the ECO
+# By default the layout tool's hold repair also pads ends that already meet the margin, which
+# on the routed layout added over a thousand buffers for five ends just under it. The ECO
+# repairs only the ends that miss.
+ECO_HOLD_ARGS = -hold_missed_only
+
 # A layout tool session on a saved stage, for DEF copies and reports
 LAYOUT_RUN = $(FLOW_MAKE) run RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) RUN_SCRIPT=$(CURDIR)/$(1)
 
