@@ -48,7 +48,8 @@ $(eval $(call stamp,route,$(BUILD)/cts/iex_cts.odb $(FLOW_SETTINGS) $(ROUTE_SCRI
 $(eval $(call stamp,eco,$(BUILD)/route/iex_route.odb $(FUNC_SDC) $(FLOW_SETTINGS) $(ECO_SCRIPTS)))
 $(eval $(call stamp,final,$(BUILD)/eco/iex_eco.odb $(FLOW_SETTINGS) $(FINAL_SCRIPTS)))
 $(eval $(call stamp,gds,$(BUILD)/final/iex_final.def $(FLOW_SETTINGS)))
-$(eval $(call stamp,views,$(BUILD)/final/iex_final.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SETTINGS) $(VIEW_SCRIPTS)))
+$(eval $(call stamp,views,$(BUILD)/final/iex_final.odb $(BUILD)/final/iex_final.gds $(FUNC_SDC) $(SHIFT_SDC) \
+  $(FLOW_SETTINGS) $(VIEW_SCRIPTS)))
 
 # The stage outputs that the stamps above hash
 $(BUILD)/floorplan/iex_floorplan.odb: $(BUILD)/floorplan/iex_floorplan.def
@@ -108,7 +109,7 @@ eco: $(BUILD)/eco/iex_eco.def
 
 $(BUILD)/eco/iex_eco.def: $(STAMP_DIR)/eco.sha
 	mkdir -p $(@D) $(REPORT_DIR)
-	$(call LAYOUT_RUN,flow/eco.tcl) REPORT=$(CURDIR)/$(REPORT_DIR)/eco.rpt
+	$(call LAYOUT_RUN,flow/eco.tcl) REPORT=$(CURDIR)/$(REPORT_DIR)/eco.rpt ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)"
 	cp $(FLOW_RESULTS)/5_eco.odb $(BUILD)/eco/iex_eco.odb
 	cp $(FLOW_RESULTS)/5_eco.sdc $(BUILD)/eco/iex_eco.sdc
 	mv $(FLOW_RESULTS)/5_eco.def $@
@@ -144,7 +145,7 @@ $(BUILD)/final/iex_final.gds: $(STAMP_DIR)/gds.sha
 # Hand-off views: abstract LEF, Liberty at SS and FF, netlist, parasitics and constraints
 views: $(VIEW_DIR)/iex.lef
 
-$(VIEW_DIR)/iex.lef: $(STAMP_DIR)/views.sha $(BUILD)/final/iex_final.gds
+$(VIEW_DIR)/iex.lef: $(STAMP_DIR)/views.sha
 	mkdir -p $(VIEW_DIR)
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEW_DIR)/iex_func_model.sdc
 	grep -v '^set_driving_cell' $(SHIFT_SDC) > $(VIEW_DIR)/iex_shift_model.sdc

@@ -3,8 +3,8 @@
 set block [ord::get_db_block]
 
 # Clock wire values
-# The platform estimates every wire at its lower layers' resistance, about 2.7 times that of
-# M5, on which the clock trunks are routed. The tree is sized for M5 wires.
+# The platform prices clock wires at 51 ohm/um, 2.7 times M5's, where the trunks run. The tree
+# is sized for M5 wires instead.
 set_wire_rc -clock -layer M5
 
 # Clock gates at the centre of their registers
@@ -43,6 +43,8 @@ puts "Clock gates moved to the centre of their registers: $gates"
 detailed_placement
 
 # Non-default rule for the root levels
-# Double width and spacing halve the trunk's resistance and its coupling. The post-tree hook
-# gives the rule to every clock net that drives no register.
-create_ndr -name clock_root -width *2 -spacing *2
+# Double spacing halves the trunk's coupling. The width stays the layer's own, because the
+# kit's width tables on M2 to M7 allow no width between one and five times the least, and the
+# router drops a wider rule altogether. The post-tree hook gives the rule to every clock net
+# that drives no register.
+create_ndr -name clock_root -spacing *2

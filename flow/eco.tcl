@@ -17,7 +17,7 @@ proc read_parasitics {spef} {
   }
 }
 
-# Constraints as sign-off reads them, with the port budgets from the routed tree
+# Constraints with the routed tree's port budgets
 proc read_constraints {} {
   set ::clock_tree_built 1
   read_sdc $::env(CONSTRAINTS_FUNC)
@@ -58,7 +58,7 @@ set before [layout_signature $block]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(ECO_HOLD_ARGS)
 detailed_placement
 global_route -end_incremental
 
@@ -76,8 +76,12 @@ check_placement
 set drc_report $::env(REPORTS_DIR)/5_eco_check.rpt
 drt::check_drc -output_file $drc_report
 set channel [open $drc_report]
-set violations [regexp -all -line {violation type} [read $channel]]
+set text [read $channel]
 close $channel
+set violations [regexp -all -line {violation type} $text]
+if {$violations == 0 && [string trim $text] ne ""} {
+  error "$drc_report holds no violation that this script can read"
+}
 set channel [open $report a]
 puts $channel "layout changed by the repair: [expr {$changed ? {yes} : {no}}]"
 puts $channel "router violations: $violations"

@@ -1,11 +1,12 @@
 # Non-default rule on the root levels
 # From each clock port, every net of the buffer tree above the clock gates that drives no
-# register gets the double width and spacing rule. Nets at the registers keep the default
+# register gets the double spacing rule. Nets at the registers keep the default
 # rule, since they are many and short.
 set block [ord::get_db_block]
 set root_rule [$block findNonDefaultRule clock_root]
 set root_nets 0
-foreach port {clk pclk} {
+foreach clock [all_clocks] {
+  set port [get_name [lindex [get_property $clock sources] 0]]
   set pending [list [[$block findBTerm $port] getNet]]
   while {[llength $pending]} {
     set net [lindex $pending 0]
@@ -52,6 +53,5 @@ estimate_parasitics -placement
 
 # Tree figures at each corner
 foreach corner $::env(CORNERS) {
-  report_clock_skew -corner $corner -digits 1
+  report_clock_latency -corner $corner -digits 1
 }
-report_clock_min_period

@@ -49,6 +49,13 @@ close $channel
 # A register's arrival is taken midway between its early and late latency, as the port
 # budgets take it. Clock gates are no sinks and are left out. Skew is the spread of all
 # registers, and the port registers' spread is their largest distance from the mean.
+set macro_masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macro_masters [[$inst getMaster] getName] 1
+  }
+}
+
 proc register_arrivals {clock corner} {
   set head "($clock ^) r "
   set arrivals {}
@@ -59,7 +66,8 @@ proc register_arrivals {clock corner} {
       error "no rising arrival of $clock at [get_full_name $pin] at $corner"
     }
     set cell [$pin instance]
-    dict set arrivals [get_full_name $cell] [list $early $late [get_property $cell is_macro]]
+    set is_macro [dict exists $::macro_masters [get_property $cell ref_name]]
+    dict set arrivals [get_full_name $cell] [list $early $late $is_macro]
   }
   return $arrivals
 }
@@ -67,10 +75,8 @@ proc register_arrivals {clock corner} {
 set port_registers {}
 set inputs [get_ports {issue_* dispatch_* load_* apb_p* scan_in*}]
 set outputs [get_ports {result_* apb_p* scan_out*}]
-foreach cell [get_cells -of_objects [all_fanout -from $inputs -endpoints_only -flat]] {
-  dict set port_registers [get_full_name $cell] 1
-}
-foreach cell [get_cells -of_objects [all_fanin -to $outputs -startpoints_only -flat]] {
+foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+                [get_fanin -to $outputs -startpoints_only -only_cells]] {
   dict set port_registers [get_full_name $cell] 1
 }
 
