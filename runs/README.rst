@@ -14,4 +14,7 @@ Run                    Commit      Stage        WNS     TNS    Hold    Overflow 
 ``repair.rst``         653cfea*    placement    -77     n/a    n/a     n/a       n/a    n/a
 ``lanes.rst`` 5 lanes  6b018a5     placement    +23.2   0      +20.3   n/a       n/a    13,347
 ``floorplan.rst``      6b018a5     placement    +32.5   0      +8.7    n/a       n/a    11,298
+``route.rst`` first    6b018a5*    views        +23.7   0      +31.2   0         0      14,064
+``route.rst`` second   4cd211c*    views        +3.1    0      +30.0   0         0      13,953
+``route.rst`` third    4194943*    views        +22.0   0      +26.7   0         0      13,942
 =====================  ==========  ===========  ======  =====  ======  ========  =====  ==========
