@@ -16,5 +16,5 @@ Run                    Commit      Stage        WNS     TNS    Hold    Overflow 
 ``floorplan.rst``      6b018a5     placement    +32.5   0      +8.7    n/a       n/a    11,298
 ``route.rst`` first    6b018a5*    views        +23.7   0      +31.2   0         0      14,064
 ``route.rst`` second   4cd211c*    views        +3.1    0      +30.0   0         0      13,953
-``route.rst`` third    4194943*    views        +22.0   0      +26.7   0         0      13,942
+``route.rst`` third    d163053     views        +22.0   0      +26.7   0         0      13,942
 =====================  ==========  ===========  ======  =====  ======  ========  =====  ==========

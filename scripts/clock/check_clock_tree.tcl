@@ -34,6 +34,20 @@ proc pin_direction {iterm} {
   return [[$iterm getMTerm] getIoType]
 }
 
+# The layout escapes the brackets of flattened names, which the timing graph does not
+proc sta_name {inst} {
+  return [string map {\\ ""} [$inst getName]]
+}
+
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[pin_direction $iterm] eq "OUTPUT"} {
+      return [[$iterm getMTerm] getName]
+    }
+  }
+  return ""
+}
+
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[pin_direction $iterm] eq "OUTPUT"} {
@@ -53,17 +67,20 @@ proc clock_sinks {net buffered} {
     }
     set inst [$iterm getInst]
     set master [$inst getMaster]
+    dict set ::clock_network [$inst getName] 1
     if {[is_tree_cell $master]} {
       set output [output_net $inst]
       if {$output ne "NULL"} {
+        dict set ::clock_drivers "[sta_name $inst]/[output_pin $inst]" 1
         lappend sinks {*}[clock_sinks $output 1]
       }
     } elseif {[is_clock_gate $master]} {
       if {[[$iterm getMTerm] getName] eq "CLK" && [output_net $inst] ne "NULL"} {
+        dict set ::clock_drivers "[sta_name $inst]/GCLK" 1
         lappend sinks {*}[clock_sinks [output_net $inst] $buffered]
       }
     } else {
-      lappend sinks [list "[$inst getName]/[[$iterm getMTerm] getName]" $buffered [$master isBlock]]
+      lappend sinks [list "[sta_name $inst]/[[$iterm getMTerm] getName]" $buffered [$master isBlock]]
     }
   }
   return $sinks
@@ -83,7 +100,7 @@ proc registers_behind {net depth} {
     set master [$inst getMaster]
     if {[is_register $master]} {
       if {[[$iterm getMTerm] getName] ni {SI SE CLK}} {
-        lappend found "[$inst getName]/CLK"
+        lappend found "[sta_name $inst]/CLK"
       }
     } elseif {![$master isBlock] && ![is_clock_gate $master] && [output_net $inst] ne "NULL"} {
       lappend found {*}[registers_behind [output_net $inst] [expr {$depth + 1}]]
@@ -105,7 +122,7 @@ proc registers_before {net depth} {
     set inst [$iterm getInst]
     set master [$inst getMaster]
     if {[is_register $master]} {
-      lappend found "[$inst getName]/CLK"
+      lappend found "[sta_name $inst]/CLK"
     } elseif {![$master isBlock]} {
       foreach input [$inst getITerms] {
         if {[pin_direction $input] eq "INPUT" && [$input getNet] ne "NULL"} {
@@ -172,6 +189,9 @@ proc check {} {
     error "$def holds no design"
   }
 
+  set ::clock_network [dict create]
+  set ::clock_drivers [dict create clk 1 pclk 1]
+
   # Tree or none
   # A clock pin that no buffer or inverter drives hangs on the port's own net, or behind
   # a clock gate alone, so that clock has no tree to measure yet.
@@ -234,17 +254,18 @@ proc check {} {
   }
   read_sdc [expr {$mode eq "func" ? $func_sdc : $shift_sdc}]
 
-  # Only the clock network is timed: the registers' and macros' clock-to-output arcs are
-  # cut, which leaves every clock arrival as it is and saves timing the data paths.
+  # Only the clock network is timed
+  # Every cell off the clock network leaves this copy of the layout. A clock arrival
+  # depends only on the tree's cells, its wires and the clock pins that load it, and the
+  # data paths of the whole block took two minutes a corner to time.
+  set removed 0
   foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[is_register $master] || [$master isBlock]} {
-      dict set sequential [$master getName] 1
+    if {![dict exists $::clock_network [$inst getName]]} {
+      odb::dbInst_destroy $inst
+      incr removed
     }
   }
-  foreach cell [dict keys $sequential] {
-    set_disable_timing [get_lib_cells */$cell]
-  }
+  puts "$removed cells off the clock network left out, [dict size $::clock_network] kept"
 
   # Parasitics
   # Without an extracted SPEF the wires are estimated from placement, with clock nets at
@@ -257,6 +278,16 @@ proc check {} {
     }
     read_spef $::env(CLOCK_SPEF)
     puts "parasitics from $::env(CLOCK_SPEF)"
+
+    # Every net of the clock network must be in the SPEF. The cells left out above
+    # give warnings as the SPEF names them, and their nets count as unannotated.
+    sta::with_output_to_variable report [list report_parasitic_annotation -report_unannotated]
+    foreach line [split $report \n] {
+      set driver [string map {\\ ""} [string trim $line]]
+      if {[dict exists $::clock_drivers $driver]} {
+        error "the clock net that $driver drives has no parasitics in $::env(CLOCK_SPEF)"
+      }
+    }
   } else {
     estimate_parasitics -placement
     puts "parasitics estimated from placement"

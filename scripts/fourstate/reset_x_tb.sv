@@ -11,7 +11,7 @@ module reset_x_tb;
 
   localparam real CLK_HALF = 0.4255;
   localparam real PCLK_HALF = 2.0;
-  localparam logic [9:0] LOAD_IMMEDIATE = 10'b11_0100_0000;
+  localparam logic [9:0] LOAD_IMMEDIATE = 10'b10_1100_0000;
   localparam logic [9:0] BRANCH_EQUAL = 10'b01_1010_0000;
   localparam logic [11:0] CONTROL = 12'h000;
   localparam logic [11:0] STATUS = 12'h004;
@@ -112,19 +112,19 @@ module reset_x_tb;
   int results_seen;
   int taken_seen;
 
-  task automatic report_unknown(string name, logic [NUM_LANES-1:0] value);
+  task automatic report_unknown(string name, string value);
     unknown_count++;
     if (unknown_count <= 10) begin
-      $display("%t: %s is %b after reset", $realtime, name, value);
+      $display("%.3f ns: %s is %s after reset", $realtime, name, value);
     end
   endtask
 
   always @(negedge clk) begin
     if (core_armed) begin
       core_samples++;
-      if ($isunknown(result_valid)) report_unknown("result_valid", result_valid);
-      if ($isunknown(result_write)) report_unknown("result_write", result_write);
-      if ($isunknown(result_taken)) report_unknown("result_taken", result_taken);
+      if ($isunknown(result_valid)) report_unknown("result_valid", $sformatf("%b", result_valid));
+      if ($isunknown(result_write)) report_unknown("result_write", $sformatf("%b", result_write));
+      if ($isunknown(result_taken)) report_unknown("result_taken", $sformatf("%b", result_taken));
       if (!$isunknown(result_valid)) results_seen += $countones(result_valid);
       if (!$isunknown(result_valid & result_taken)) taken_seen += $countones(result_valid & result_taken);
     end
@@ -133,8 +133,8 @@ module reset_x_tb;
   always @(negedge pclk) begin
     if (apb_armed) begin
       apb_samples++;
-      if ($isunknown(apb_pready)) report_unknown("apb_pready", NUM_LANES'(apb_pready));
-      if ($isunknown(apb_pslverr)) report_unknown("apb_pslverr", NUM_LANES'(apb_pslverr));
+      if ($isunknown(apb_pready)) report_unknown("apb_pready", $sformatf("%b", apb_pready));
+      if ($isunknown(apb_pslverr)) report_unknown("apb_pslverr", $sformatf("%b", apb_pslverr));
     end
   end
 
@@ -308,7 +308,7 @@ module reset_x_tb;
       apb_access(1'b0, COUNTER_CYCLES_LOW, 'x);
     join
 
-    // APB reset in the middle of a counter read, then an access that waits as it ends
+    // APB reset in the middle of a counter read, then an access in the first cycle after it
     fork
       core_traffic(12);
       begin

@@ -1,9 +1,7 @@
-# Traces every scan chain of a gate netlist from scan_in[k] to scan_out[k] and
-# writes its length and the number of inversions along it. Reads NETLIST (Verilog)
-# with the kit's LEF views, and writes CHAINS (one line a chain) and PLUSARGS (the
-# same figures as simulator plusargs).
+# Traces every scan chain of a gate netlist (NETLIST) from scan_in[k] to scan_out[k]
+# and writes its length and the inversions along it to CHAINS, a line a chain
 
-foreach variable {NETLIST CHAINS PLUSARGS} {
+foreach variable {NETLIST CHAINS} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
     puts "FAIL trace: $variable is not set"
     exit 2
@@ -18,7 +16,6 @@ if {[info exists ::env(PLATFORM_DIR)] && $::env(PLATFORM_DIR) ne ""} {
 } else {
   set platform [file join $::env(FLOW_HOME) platforms asap7]
 }
-set chain_count [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : 17}]
 
 # Netlist
 read_lef [file join $platform lef asap7_tech_1x_201209.lef]
@@ -29,11 +26,19 @@ read_lef [file join $platform lef fakeregfile_32x46.lef]
 read_verilog $::env(NETLIST)
 link_design iex
 set block [ord::get_db_block]
+set chain_count [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*}]]
+if {$chain_count == 0} {
+  puts "FAIL trace: the netlist has no scan_in ports"
+  exit 1
+}
 
 # Next chain element behind a net: the scan inputs and scan_out ports that it
 # reaches through buffers and inverters, each with the inversions on the way
 proc chain_successors {net inversions} {
   set found {}
+  if {$net eq "NULL"} {
+    return $found
+  }
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "OUTPUT" && [string match {scan_out\[*} [$bterm getName]]} {
       lappend found [list port [$bterm getName] $inversions]
@@ -59,7 +64,6 @@ proc chain_successors {net inversions} {
 
 # Chains
 set report {}
-set plusargs {}
 set errors {}
 set total 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -113,7 +117,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend errors "chain $chain: holds no flops"
   }
   lappend report [format "chain %2d length %5d inversions %5d" $chain $length $inversions]
-  lappend plusargs "+scan_length_$chain=$length" "+scan_inversions_$chain=$inversions"
   incr total $length
 }
 
@@ -138,8 +141,5 @@ if {[llength $errors] > 0} {
 
 set channel [open $::env(CHAINS) w]
 puts $channel [join $report \n]
-close $channel
-set channel [open $::env(PLUSARGS) w]
-puts $channel [join $plusargs \n]
 close $channel
 puts "PASS trace: $chain_count chains"
