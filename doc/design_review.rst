@@ -134,5 +134,78 @@ names are runs of the flow or the project's own checks.
        An access waiting when reset ends is served exactly once.
      - ``+test=apb_reset``, with an access starting in the first ``pclk`` cycle after ``presetn`` rises at the pin
 
-None of the flow runs named above has been made yet. The figures in the failing cases are the review's hand
-estimates, and the run records replace them as the runs are made.
+Review of the five-lane changes
+-------------------------------
+
+The changes made during the first design work were reviewed the same way, from the requirements and the
+specification alone: five lanes, the upright macro row, the predecoded read tags, registered counter events,
+counter accesses served without a crossing, the handshake during an APB reset, gates forced open during a core
+reset, and APB accesses served on registered PSEL and PENABLE. The review gave C1 to C9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - ``presetn`` is low for the minimum two ``pclk`` edges while a preset request is up. The core side leaves its
+       reset before the APB block clears the request, sees it as new and presets again, possibly from a torn
+       index or value.
+     - serious
+     - The core side acts only on a request that it has seen low since its reset.
+     - ``+test=apb_reset``, with ``presetn`` held for exactly two edges during a preset at several phases
+   * - C2
+     - The ``clk`` copy of the APB reset clears the hold register about 2.5 ns after ``presetn`` falls, while the
+       ``pclk`` side, not yet in reset, still takes its copy. The read ends with 0 and no error.
+     - serious
+     - The hold register is data and has no reset.
+     - ``+test=apb_reset``, with ``presetn`` falling just after a read is acknowledged
+   * - C3
+     - A preset of a counter whose lane is idle finds the counter's clock gate closed and is lost.
+     - serious
+     - None needed: the counter's gate opens for a preset as well as for an event or the core reset. The
+       specification now says so.
+     - ``+test=counters``, presets of idle counters read back
+   * - C4
+     - A high-half write abandoned by an APB reset and served again after it presets ``{H, 0}``, because the
+       reset clears the staging register.
+     - minor
+     - The interface description states this outcome. A requester reset with the block abandons its access.
+     - not tested
+   * - C5
+     - With each synchronizer input bounded at one ``clk`` period, the acknowledge can miss a ``pclk`` edge, so a
+       crossing access can end in cycle 9, not always 8.
+     - minor
+     - The interface description gives cycle 8 or 9.
+     - ``+test=counters`` accepts cycles 7 to 10
+   * - C6
+     - The operand and lane column groups hold their cells at about 84% of their area, against 56% for the
+       core, because the register-file group keeps its minimum width.
+     - serious
+     - None yet. The routed runs closed with no router violations and met timing, with a global-route peak of
+       112% at the east end of the register-file columns.
+     - the routed runs (runs of the first full pass)
+   * - C7
+     - The ten macros draw 20 mW in 9.5% of the core, and the routed run's own analysis gives 4.3% drop on VDD
+       against the 3% limit.
+     - serious
+     - The M5 straps were halved in pitch to 2.7 um. The routed run's analysis then read 4.4%, so the cause
+       lies elsewhere and the item stays open.
+     - sign-off grid and IR checks
+   * - C8
+     - The stage budgets of the specification were still those of four lanes and of the tag decode in RR.
+     - minor
+     - The specification gives the measured stage slacks of the routed runs.
+     - the routed runs
+   * - C9
+     - One sentence on the counter event timing contradicted the table beside it.
+     - minor
+     - Corrected in the interface description.
+     - none (text)
+
+The first full pass has routed the block (see the run records). The figures in the failing cases of R1 to R13 are
+the review's hand estimates, and the run records replace them.

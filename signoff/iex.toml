@@ -1,10 +1,14 @@
 include = "signoff/iex.limits.toml"
 design = "design.json"
+patience = 2
+
+[vars]
+build = "build/iex"
 
 [files]
-synth = "build/iex/synth/iex_synth.v"
-def = "build/iex/final/iex_final.def"
-gds = "build/iex/final/iex_final.gds"
+synth = "$build/synth/iex_synth.v"
+def = "$build/final/iex_final.def"
+gds = "$build/final/iex_final.gds"
 
 [[mode]]
 name = "func"
