@@ -21,7 +21,7 @@ set_keep_registers
 read_rtl -top iex -parameter NUM_LANES=$::env(NUM_LANES) {*}$::env(SYNTH_RTL)
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize -effort medium
+synthesize -effort medium -stages $::env(SYNTH_REPORTS)/stages
 
 # Reports
 report_results > $reports/results.rpt
