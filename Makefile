@@ -16,8 +16,10 @@ SHIFT_SDC = constraints/iex_shift.sdc
 SYNTH_NETLIST = $(SYNTH_DIR)/iex_synth.v
 
 include tools/flow.mk
+include tools/checks.mk
 
-.PHONY: synth floorplan place cts route eco final gds views early clean FORCE
+.PHONY: synth floorplan place cts route eco final gds views early clean FORCE \
+        check-layout check-layout-cases ci signoff
 
 # Content stamps
 # Each stage depends on a stamp that holds a hash of its inputs' contents and settings. The
@@ -158,7 +160,42 @@ $(VIEW_DIR)/iex.lef: $(STAMP_DIR)/views.sha
 
 # Early sign-off on the placed layout
 early: $(BUILD)/place/iex_place.def
-	signoff run signoff/iex.toml --early $< --out $(BUILD)/early
+	$(SIGNOFF_RUN) --early $< --out build/signoff/early
+
+# Layout checks: start utilization on the floorplan, the rest on the final layout
+LAYOUT_CHECK = $(OPENROAD) -exit -no_splash -no_init -threads $(NUM_CORES)
+
+check-layout: $(BUILD)/final/iex_final.def
+	CHECK_DEF=$(BUILD)/floorplan/iex_floorplan.def $(LAYOUT_CHECK) scripts/check_utilization.tcl
+	CHECK_DEF=$(BUILD)/final/iex_final.def $(LAYOUT_CHECK) scripts/check_slvt.tcl
+	CHECK_DEF=$(BUILD)/final/iex_final.def $(LAYOUT_CHECK) scripts/check_slices.tcl
+	CHECK_DEF=$(BUILD)/final/iex_final.def CHECK_CONFIG=flow/config.mk $(LAYOUT_CHECK) scripts/check_floorplan.tcl
+
+# The layout checks on their bad inputs, each of which must fail
+check-layout-cases: $(BUILD)/place/iex_place.def
+	LAYOUT_DEF=$(BUILD)/place/iex_place.def tclsh tests/cases/layout/run.tcl
+
+# Continuous integration
+# The bench with coverage and mutants, the flow at full size through routing, the early
+# constraint check on the placed layout, the floorplan and scan checks, the equivalence of
+# the last netlist, and the layout and slack checks of the sign-off command on the routed
+# layout. Misses that signoff/pending lists leave it open, others fail it.
+SIGNOFF_RUN = signoff run signoff/iex.toml -D build=$(BUILD) -j $(NUM_CORES)
+
+ci:
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	$(MAKE) final
+	$(SIGNOFF_RUN) --early $(BUILD)/place/iex_place.def --out build/signoff/ci_early
+	$(MAKE) check-layout
+	$(MAKE) check-equivalence
+	$(SIGNOFF_RUN) --only placement,macros,grid,routing,slack --out build/signoff/ci_layout
+
+# Sign-off: every stage to GDS and the views, the whole sign-off run, and the project's own
+# checks of what the command does not measure
+signoff: views
+	$(SIGNOFF_RUN) --out build/signoff/iex
+	$(MAKE) check-layout
+	$(MAKE) checks
 
 clean:
 	rm -rf $(BUILD)
