@@ -19,7 +19,7 @@ include tools/flow.mk
 include tools/checks.mk
 
 .PHONY: synth floorplan place cts route eco final gds views early clean FORCE \
-        check-layout check-layout-cases ci signoff
+        check-layout check-layout-cases ci signoff picture
 
 # Content stamps
 # Each stage depends on a stamp that holds a hash of its inputs' contents and settings. The
@@ -161,6 +161,13 @@ $(VIEW_DIR)/iex.lef: $(STAMP_DIR)/views.sha
 # Early sign-off on the placed layout
 early: $(BUILD)/place/iex_place.def
 	$(SIGNOFF_RUN) --early $< --out build/signoff/early
+
+# Picture of the routed layout, and the small copy that the README shows
+picture: $(BUILD)/final/iex_final.def
+	mkdir -p $(BUILD)/pictures
+	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/pictures/iex_final.png PICTURE_RESOLUTION=0.05 \
+	  PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -no_init flow/picture.tcl
+	convert $(BUILD)/pictures/iex_final.png -resize 640x640 -colors 64 runs/iex_final.png
 
 # Layout checks: start utilization on the floorplan, the rest on the final layout
 LAYOUT_CHECK = $(OPENROAD) -exit -no_splash -no_init -threads $(NUM_CORES)

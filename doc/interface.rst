@@ -507,11 +507,12 @@ Counting the setup cycle as cycle 1, with ``apb_penable`` high from cycle 2, ``a
    * - CONTROL, STATUS or CONFIG, counter high-half read, counter low-half write, and any access that fails
      - 4
    * - counter low-half read, counter high-half write
-     - 8
+     - 8 or 9
 
 An access of the first kind has two wait states. One of the second kind crosses into the ``clk`` domain. Its
 request leaves at the end of cycle 4, and the acknowledge returns within four ``clk`` cycles, which is less than one
-``pclk`` period, so with the functional clocks the cycle does not depend on the phase of the two clocks. The block
+``pclk`` period. The constraints bound each synchronizer input at one ``clk`` period, so with the longest wires
+allowed the acknowledge can miss one ``pclk`` edge, and the access then ends in cycle 9. The block
 raises a request only after it has seen the previous acknowledge low, which with these clocks is always the case by
 cycle 4 of the next access. Back-to-back accesses need no idle cycle between them.
 
@@ -563,8 +564,8 @@ Counter *n* runs from 0 to 3\ ``L``\ +1 (0 to 16 for ``L`` = 5), so the counters
 Counters
 ~~~~~~~~
 
-Each event is counted one cycle after the register that signals it loads. The table gives the ``clk`` edge at
-which it is counted, in port cycles, for an operation issued in cycle *c* and a load in cycle *n*.
+Each event is counted two ``clk`` edges after the register that signals it loads, because the events pass one
+register on their way to the counters. The table gives the ``clk`` edge at which it is counted, in port cycles, for an operation issued in cycle *c* and a load in cycle *n*.
 
 .. list-table::
    :header-rows: 1
@@ -588,7 +589,7 @@ which it is counted, in port cycles, for an operation issued in cycle *c* and a 
      - *n*\ +2
    * - 3\ ``L``\ +1 (16)
      - cycles
-     - every cycle out of core reset, from the one that ends at E2
+     - every cycle out of core reset, first counted at E3
 
 *k* runs from 0 to ``L``-1, and E2 is the edge defined under Resets. Counters are 48 bits wide and wrap. A core
 reset clears them, and an APB reset does not.
@@ -603,10 +604,12 @@ A 48-bit value is read and written in two halves, and the order matters:
 * A low-half write stores ``apb_pwdata`` in a staging register, with no crossing and no change to any counter.
 * A high-half write of counter *n* presets counter *n* to ``{apb_pwdata[15:0], staging}`` at one ``clk`` edge.
   Low half first, then high half, gives one consistent preset. A high-half write alone uses whatever the staging
-  register holds (0 after an APB reset).
+  register holds (0 after an APB reset), so a high-half write that an APB reset abandons and the requester then
+  repeats presets ``{apb_pwdata[15:0], 0}`` unless the low half is written again.
 
 A preset replaces the count, so an event counted at the same edge is lost. Counting continues from the preset value
-at the next edge.
+at the next edge. A counter's clock gate opens for a preset as well as for an event, so a preset of an idle counter
+takes effect.
 
 
 Lane enables
@@ -678,8 +681,8 @@ without ``apb_pready``.
      - not affected
    * - counter handshake
      - its core side keeps working, because only the APB reset clears it
-     - core side returns to idle and ignores requests while the reset lasts, and a preset in flight lands whole or
-       not at all
+     - core side returns to idle, ignores requests while the reset lasts and afterwards acts only on a request that
+       it has first seen low, so a preset in flight lands whole or not at all. The hold register keeps its value.
    * - other domain
      - STATUS[16] reads 1, and CONTROL, STATUS and CONFIG accesses are served
      - operations continue, and lanes that software had disabled become enabled
