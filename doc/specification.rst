@@ -540,9 +540,11 @@ Run                           Content
                               ``FIGURE issue_to_result_cycles`` and gives the activity for power
 ``+test=random``              random operations, operands and source codes at legal distances
 ``+test=core_reset``          core reset alone in mid-traffic, and at each point of a counter handshake
-``+test=apb_reset``           APB reset alone in mid-traffic, and an access right after it ends
+``+test=apb_reset``           APB reset alone in mid-traffic, an access right after it ends, and resets of the
+                              minimum two edges in each cycle of a counter preset and of a counter read
 ``+test=power_up``            core reset with lane enables at 0 and random initial state
-``+test=counters``            counter reads and presets across carries, in both half orders
+``+test=counters``            counter reads and presets across carries, in both half orders, and presets of
+                              counters that have long seen no event
 ``+test=collisions``          dispatch and issue of one entry, register-file write collisions, write-through
 ``+test=lane_enable``         both enable sequences in mid-traffic, and one broken sequence
 ``+test=zero_operand``        zero and immediate flags on a freshly reset block

@@ -144,13 +144,20 @@ module iex_tb;
         bench.apb_pready = apb_pready;
         bench.apb_pslverr = apb_pslverr;
         bench.apb_cycle();
-        presetn = bench.presetn;
         apb_psel = bench.apb_psel;
         apb_penable = bench.apb_penable;
         apb_pwrite = bench.apb_pwrite;
         apb_paddr = bench.apb_paddr;
         apb_pwdata = bench.apb_pwdata;
         ->bench.pcycle_done;
+
+        // A run may move the reset edges later in the low phase, which shifts them against clk but not against pclk
+        if (bench.presetn !== presetn) begin
+          if (bench.presetn_delay_ns > 0.0) begin
+            #(bench.presetn_delay_ns * 1ns);
+          end
+          presetn = bench.presetn;
+        end
       end
 
       begin

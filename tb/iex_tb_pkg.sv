@@ -110,6 +110,14 @@ package iex_tb_pkg;
     int presetn_rise_pcycle = -100;
     realtime presetn_fall_time = 0;
 
+    // An APB reset pulse that a run schedules in one cycle of its next access, and where its edges fall within the
+    // low phase of pclk
+    int pulse_cycle = 0;
+    int pulse_edges = 2;
+    int pulse_fall_pcycle = -100;
+    int pulse_rise_pcycle = -100;
+    real presetn_delay_ns = 0.0;
+
     // The value that the last low-half read copied lies in [lower, upper], modulo 2^48
     logic [31:0] last_low = '0;
     longint unsigned last_lower = 0;
@@ -752,10 +760,16 @@ package iex_tb_pkg;
     int apb_last_index;
     int apb_last_ready_pcycle;
     int apb_last_setup_clk;
+    int apb_last_setup_pcycle;
     int apb_last_end_clk;
     realtime apb_last_setup_time;
     logic [31:0] expected_prdata = '0;
     bit idle_counter_write = 0;
+
+    // During a scheduled pulse the requester acts as one in the APB reset domain with its own two-flop copy of
+    // presetn. It keeps an access on the bus until its reset takes hold, two edges after the fall, and only then
+    // gives it up.
+    int apb_cut_pcycle = -100;
 
     function bit is_counter_address(logic [11:0] address);
       return address >= 12'h100 && address <= 12'h100 + 8 * (COUNTERS - 1) + 4 && address[1:0] == 0;
@@ -783,11 +797,13 @@ package iex_tb_pkg;
       if (presetn_next !== presetn) begin
         if (!presetn_next) begin
           presetn_fall_pcycle = pcycle;
-          presetn_fall_time = $realtime;
+          presetn_fall_time = $realtime + presetn_delay_ns * 1ns;
           last_low = '0;
           last_lower = 0;
           last_upper = 0;
-          if (apb_state != 0) begin
+          if (pcycle == pulse_fall_pcycle) begin
+            apb_cut_pcycle = pcycle + 2;
+          end else if (apb_state != 0) begin
             apb_last_abandoned = 1;
             apb_last_error = 0;
             apb_last_data = 'x;
@@ -799,6 +815,15 @@ package iex_tb_pkg;
         end
       end
       presetn = presetn_next;
+
+      // Access given up as the requester's own reset takes hold, unless it ends right now
+      if (pcycle == apb_cut_pcycle && apb_state != 0 && !(apb_state == 2 && ready === 1'b1)) begin
+        apb_last_abandoned = 1;
+        apb_last_error = 0;
+        apb_last_data = 'x;
+        apb_state = 0;
+        apb_finished++;
+      end
 
       // Requester apb_state for this cycle
       if (apb_state == 2) begin
@@ -829,6 +854,7 @@ package iex_tb_pkg;
           apb_paddr = apb_current.address;
           apb_pwdata = apb_current.data;
           apb_last_setup_clk = cycle;
+          apb_last_setup_pcycle = pcycle;
           apb_last_setup_time = $realtime;
           apb_started++;
         end
@@ -838,7 +864,7 @@ package iex_tb_pkg;
       if (pcycle == presetn_fall_pcycle + 3) begin
         expected_prdata = '0;
       end
-      if (pcycle >= apb_check_from && pcycle > presetn_fall_pcycle + 2) begin
+      if (pcycle >= apb_check_from && (pcycle > presetn_fall_pcycle + 2 || presetn_fall_pcycle == pulse_fall_pcycle)) begin
         if ($isunknown({ready, error, data})) begin
           fail("an APB output is unknown");
         end
@@ -883,6 +909,17 @@ package iex_tb_pkg;
         apb_last_abandoned = 1;
         apb_state = 0;
         apb_finished++;
+      end
+
+      // Scheduled reset pulse
+      if (pulse_cycle > 0 && apb_state != 0 && apb_index + 1 == pulse_cycle) begin
+        presetn_next = 0;
+        pulse_cycle = 0;
+        pulse_fall_pcycle = pcycle + 1;
+        pulse_rise_pcycle = pcycle + 1 + pulse_edges;
+      end
+      if (pcycle + 1 == pulse_rise_pcycle) begin
+        presetn_next = 1;
       end
     endfunction
 
@@ -1580,7 +1617,45 @@ package iex_tb_pkg;
       model.preset_counter(6, 64'habcd_1234_5678, 0);
       read_counter(6, value);
       read_counter(3, value);
+
+      // Counters of a lane and of load ports that have seen no event for a long time, while the other lanes work
+      lane_traffic[NUM_LANES - 1] = 0;
+      load_percent = 0;
+      traffic_enable = 1;
+      wait_cycles(1500);
+      preset_idle_counter(3 * (NUM_LANES - 1) + COUNTER_OPS, 64'h0000_ffff_ffff);
+      preset_idle_counter(3 * (NUM_LANES - 1) + COUNTER_FORWARDS, 64'hffff_ffff_fffe);
+      preset_idle_counter(3 * (NUM_LANES - 1) + COUNTER_BRANCHES, 64'h5a5a_c3c3_0ff0);
+      preset_idle_counter(COUNTER_LOADS, 64'ha5a5_3c3c_f00f);
+      wait_cycles(600);
+      check_idle_counter(3 * (NUM_LANES - 1) + COUNTER_OPS, 64'h0000_ffff_ffff);
+      check_idle_counter(3 * (NUM_LANES - 1) + COUNTER_FORWARDS, 64'hffff_ffff_fffe);
+      check_idle_counter(3 * (NUM_LANES - 1) + COUNTER_BRANCHES, 64'h5a5a_c3c3_0ff0);
+      check_idle_counter(COUNTER_LOADS, 64'ha5a5_3c3c_f00f);
+
+      // Counting goes on from the preset values
+      lane_traffic[NUM_LANES - 1] = 1;
+      load_percent = 40;
+      wait_cycles(300);
+      drain();
       check_all_counters();
+    endtask
+
+    task preset_idle_counter(int n, longint unsigned value);
+      longint unsigned seen;
+      preset_counter(n, value);
+      read_counter(n, seen);
+      if (seen != value) begin
+        fail($sformatf("idle counter %0d reads %012h after a preset to %012h", n, seen, value));
+      end
+    endtask
+
+    task check_idle_counter(int n, longint unsigned value);
+      longint unsigned seen;
+      read_counter(n, seen);
+      if (seen != value) begin
+        fail($sformatf("idle counter %0d changed from its preset %012h to %012h", n, value, seen));
+      end
     endtask
 
     // Core reset in mid-traffic with lane 1 disabled, requests in the first accepting cycle
@@ -1707,6 +1782,144 @@ package iex_tb_pkg;
         read_counter(0, value);
       end
       check_all_counters();
+    endtask
+
+    // Outcomes of the scheduled APB resets
+    int pulse_runs = 0;
+    int pulse_completed = 0;
+    int pulse_landed = 0;
+
+    // Two-edge APB reset in one cycle of a preset of idle lane 3's branch counter
+    task apb_reset_during_preset(int index, int count);
+      int n;
+      int fall_cycle;
+      int end_cycle;
+      bit ended;
+      bit error;
+      bit abandoned;
+      longint unsigned old_value;
+      longint unsigned new_value;
+      longint unsigned next_value;
+      longint unsigned value;
+      logic [31:0] low;
+      logic [31:0] high;
+      logic [31:0] unused;
+      n = 3 * 3 + COUNTER_BRANCHES;
+      fall_cycle = 2 + index % 7;
+      old_value = 64'h0000_3c3c_5a5a_0000 + longint'(index);
+      new_value = 64'h0000_c3c3_a5a5_ff00 + longint'(index);
+      next_value = 64'h0000_7e7e_8181_0000 + longint'(index);
+      presetn_delay_ns = 0.7 * real'(index / 7);
+
+      // Staging filled, then the high half with the reset in the given cycle
+      preset_counter(n, old_value);
+      expect_write(12'h100 + 12'(8 * n), new_value[31:0]);
+      pulse_cycle = fall_cycle;
+      apb_access(1, 12'h104 + 12'(8 * n), {16'hc0de, new_value[47:32]}, unused, error, abandoned);
+      ended = !abandoned;
+      end_cycle = apb_last_index;
+      pulse_runs++;
+      if (presetn_fall_pcycle - apb_last_setup_pcycle + 1 != fall_cycle) begin
+        fail($sformatf("bench put the APB reset in cycle %0d of the preset, planned %0d",
+                       presetn_fall_pcycle - apb_last_setup_pcycle + 1, fall_cycle));
+      end
+      if (ended && error) begin
+        fail($sformatf("preset with the APB reset in its cycle %0d ended with PSLVERR", fall_cycle));
+      end
+      if (ended) begin
+        pulse_completed++;
+      end
+
+      // Low then high gives the counter as the preset left it
+      apb_access(0, 12'h100 + 12'(8 * n), '0, low, error, abandoned);
+      if (error || abandoned) begin
+        fail("low-half read after the APB reset failed");
+      end
+      apb_access(0, 12'h104 + 12'(8 * n), '0, high, error, abandoned);
+      if (error || abandoned || high[31:16] !== 16'h0) begin
+        fail($sformatf("high-half read after the APB reset gave %08h, pslverr %0b", high, error));
+      end
+      value = {16'h0, high[15:0], low};
+      if (value == new_value) begin
+        pulse_landed++;
+      end else if (ended) begin
+        fail($sformatf("counter %0d reads %012h after its preset to %012h ended in cycle %0d, APB reset in cycle %0d",
+                       n, value, new_value, end_cycle, fall_cycle));
+      end else if (value != old_value) begin
+        fail($sformatf("counter %0d reads %012h after an APB reset in cycle %0d of its preset, expected %012h or %012h",
+                       n, value, fall_cycle, old_value, new_value));
+      end
+      model.preset_counter(n, value, 0);
+      last_low = low;
+      last_lower = value;
+      last_upper = value;
+
+      // The next preset and read, and counting went on
+      preset_counter(n, next_value);
+      read_counter(n, value);
+      if (value != next_value) begin
+        fail($sformatf("counter %0d reads %012h after a preset to %012h", n, value, next_value));
+      end
+      read_counter(COUNTER_CYCLES, value);
+      read_counter(0, value);
+      if (index % 7 == 6) begin
+        check_all_counters();
+      end
+      if (index == count - 1) begin
+        $display("APB reset during a preset: %0d of %0d ended, %0d landed", pulse_completed, pulse_runs, pulse_landed);
+      end
+    endtask
+
+    // Two-edge APB reset in one cycle of a low-half read, from the request on, of idle lane 3's issue counter or of
+    // the cycle counter
+    task apb_reset_during_read(int index, int count);
+      int n;
+      int fall_cycle;
+      int start;
+      bit error;
+      bit abandoned;
+      longint unsigned pattern;
+      longint unsigned value;
+      logic [31:0] data;
+      logic [15:0] high;
+      fall_cycle = 4 + index % 5;
+      presetn_delay_ns = 0.7 * real'((index / 5) % 3);
+      n = index < count / 2 ? 3 * 3 + COUNTER_OPS : COUNTER_CYCLES;
+      pattern = 64'h0000_9abc_1357_2468 + (longint'(index) << 40);
+      if (n != COUNTER_CYCLES) begin
+        preset_counter(n, pattern);
+      end
+
+      pulse_cycle = fall_cycle;
+      apb_access(0, 12'h100 + 12'(8 * n), '0, data, error, abandoned);
+      start = apb_last_setup_clk;
+      pulse_runs++;
+      if (presetn_fall_pcycle - apb_last_setup_pcycle + 1 != fall_cycle) begin
+        fail($sformatf("bench put the APB reset in cycle %0d of the read, planned %0d",
+                       presetn_fall_pcycle - apb_last_setup_pcycle + 1, fall_cycle));
+      end
+      if (!abandoned) begin
+        pulse_completed++;
+        if (error) begin
+          fail($sformatf("read of counter %0d with the APB reset in its cycle %0d ended with PSLVERR", n, fall_cycle));
+        end else if (n != COUNTER_CYCLES && data !== pattern[31:0]) begin
+          fail($sformatf("read of counter %0d with the APB reset in its cycle %0d returned %08h, expected %08h", n,
+                         fall_cycle, data, pattern[31:0]));
+        end else if (n == COUNTER_CYCLES &&
+                     !low_in_window(data, counter_at(start - 3, n), (model.counter[n] + model.counter_slack[n]) & MASK48)) begin
+          fail($sformatf("read of the cycle counter with the APB reset in its cycle %0d returned %08h, expected %012h to %012h",
+                         fall_cycle, data, counter_at(start - 3, n), model.counter[n]));
+        end
+      end
+
+      read_counter_high(n, high);
+      read_counter(n, value);
+      if (n != COUNTER_CYCLES && value != pattern) begin
+        fail($sformatf("counter %0d reads %012h after the APB reset, expected %012h", n, value, pattern));
+      end
+      if (index == count - 1) begin
+        $display("APB reset during a counter read: %0d of %0d ended", pulse_completed, pulse_runs);
+      end
     endtask
 
     task run_apb_reset();
@@ -1846,6 +2059,19 @@ package iex_tb_pkg;
         last_upper = model.counter[10];
         read_counter_high(10, high);
       end
+      // Two-edge APB resets in each cycle of a preset and of a read, at three phases against clk. A preset lands whole
+      // or not at all, a read ends with the true copy or not at all, and no other counter changes. Each pass is a
+      // task of its own, because Verilator drops a class member's store before a loop whose body waits in a task
+      // call when the member is stored again after the loop.
+      for (int index = 0; index < 21; index++) begin
+        apb_reset_during_preset(index, 21);
+      end
+      pulse_runs = 0;
+      pulse_completed = 0;
+      for (int index = 0; index < 30; index++) begin
+        apb_reset_during_read(index, 30);
+      end
+      presetn_delay_ns = 0.0;
       idle_counter_write = 0;
 
       enable_lanes(NUM_LANES'(8), control);
