@@ -553,6 +553,16 @@ Run                           Content
 The goals are at least 1.0 operation per lane per cycle, at least 1.0 dependent add per cycle, and at most 7 cycles
 from issue to result. Every reset run also issues a request in exactly the first accepting cycle after the reset.
 
+The sign-off command draws 30 mutants over all modules and 20 more in control logic. The bench caught all 30 and 18
+of the 20 in its last mutant run. Both survivors are in the counter handshake and change no outcome that a
+zero-delay simulation can show. Survivor 94 inverts the acknowledge condition under which the APB side loads the
+upper bits of its read register, and the register still ends with the same bits, because the core loads its hold
+register two ``pclk`` edges before the synchronized acknowledge rises. Survivor 96 holds the core side's request arm
+at 1. It guards against a request that is still up when the core side leaves the APB reset while its index and
+value are being cleared, a race within one edge that a zero-delay simulation cannot produce, since there the APB
+reset also clears the request's write bit and a stale request only takes a copy. We list both as weaknesses of the
+bench, not of the design.
+
 
 Status
 ------

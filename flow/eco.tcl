@@ -55,6 +55,28 @@ summary "before repair"
 # Filler cells leave while cells are sized and added, and come back after routing.
 remove_fillers
 set before [layout_signature $block]
+
+# Scan enable tree
+# Repair leaves the tree's buffers alone, since scan_en is constant in the functional mode and
+# repair would take them out. The buffers that drive the next level's buffers carry long nets
+# across the core, so they get the strongest buffer of their flavor here.
+foreach inst [$block getInsts] {
+  if {![string match scan_enable_tree_* [$inst getName]]} {
+    continue
+  }
+  set feeds_tree 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match scan_enable_tree_* [[$iterm getInst] getName]]} {
+      set feeds_tree 1
+    }
+  }
+  regexp {_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> flavor
+  if {$feeds_tree} {
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster BUFx12f_$flavor]
+    $inst setDoNotTouch 1
+  }
+}
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
