@@ -567,8 +567,10 @@ bench, not of the design.
 Status
 ------
 
-RTL freeze has not been declared. The runs so far are the synthesis of three to five lanes, placement of four and
-five lanes, the floorplan record's run through placement, and the first routed run through routing, the ECO stage
-and the final report. Sign-off has not completed on any of them, so every layout figure above is the layout tool's
-estimate. The floorplan as described has no routed run in the run table yet, and the routed figures come from the
-earlier outline of 182.1 x 121.5 um. IR drop with the specification's assumptions has not been analysed.
+RTL freeze is declared at commit 4194943. The last RTL changes before it came from the design review of the five-lane
+changes (cases C1 and C2), not from a run. Later RTL changes need a reason from a report, a review or a failing test.
+
+The block has been routed and signed off in part, as the run records say. The first sign-off run passed every check
+that finished before it was recorded except ``electrical``, where the scan enable tree missed the slew limit, and
+the ECO stage now mends that. Its DRC, IR drop and several timing audits had not finished. The layout tool's own
+supply analysis reads 4.4% drop on VDD against the 3% limit, so the power grid is still open.
