@@ -65,7 +65,20 @@ hold WNS at FF (layout tool)   +10.1 ps           +10.1 ps
 router violations              0                  0
 =============================  =================  =================
 
+DRC markers
+-----------
+
+When the run was recorded, 20 of the deck's 50 windows had finished with 35,437 markers between them. The classes
+with the most are via rules of the upper grid and of the signal vias (``V5.M6.AUX.2`` 10,405, ``V4.M5.AUX.2``
+6,608, ``V7.M8.AUX.2`` 6,072, ``V2.M3.AUX.2`` 3,284, ``V6.M7.AUX.2`` 2,302), M4 and M5 spacing (``M4.S.5`` 2,682,
+``M5.S.5`` 852) and rules inside the cells (``LIG.S.4-5`` 1,074, ``GATE.S.1`` 868). The command judges which
+classes a stock ASAP7 block also shows, and it had not given that verdict, so this list is only what the windows
+held.
+
 Not finished or not run: ``drc``, ``ir``, ``gatesim``, ``equiv``, ``mutants``, ``clocks``, ``sdc``,
-``constrained``, ``exceptions``, ``routing``, ``goals`` and ``record``. The early run of CI passed ``sdc``,
-``constrained`` and ``exceptions`` on the placed layout, and the project's equivalence, scan, four-state and clock
-checks passed on the routed layout of the third run.
+``constrained``, ``exceptions``, ``routing``, ``goals`` and ``record``. On this layout the project's own checks
+passed: scan shift through all 17 chains with no mismatch, four-state resets on the RTL and the synthesized netlist
+with no unknown control output, clock insertion 325.8 / 192.3 ps, skew 38.7 / 22.8 ps and port-register spread
+16.4 / 8.8 ps at SS / FF in both modes, and the utilization, SLVT, slice band and floorplan checks. A CI run from a
+clean checkout of the same flow rebuilt the layout, passed ``sdc``, ``constrained`` and ``exceptions`` in the early
+run on its placed layout, and proved its final netlist equal to the RTL.
