@@ -23,6 +23,7 @@ were still running then.
     PASS  macros       7 of 7 items passed, 159 s
     PASS  crossings    7 of 7 items passed, 372 s
     PASS  lvs          7 of 7 items passed, 667 s
+    PASS  equiv        6 of 6 items passed, 1530 s
     PASS  bench        14 of 14 items passed, 1644 s
     PASS  coverage     3 of 3 items passed, 1652 s
     PASS  parasitics   3 of 3 items passed, 1692 s
@@ -33,6 +34,10 @@ were still running then.
     PASS  corners      11 of 11 items passed, 1698 s
     PASS  rtl          6 of 6 items passed, 2085 s
     PASS  power        4 of 4 items passed, 3556 s
+    PASS  exceptions   3 of 3 items passed, 4260 s
+    PASS  constrained  19 of 19 items passed, 4260 s
+    PASS  clocks       16 of 16 items passed, 4260 s
+    PASS  sdc          21 of 21 items passed, 4263 s
 
 The worst paths at sign-off, from the command's timing reports::
 
@@ -75,8 +80,8 @@ with the most are via rules of the upper grid and of the signal vias (``V5.M6.AU
 classes a stock ASAP7 block also shows, and it had not given that verdict, so this list is only what the windows
 held.
 
-Not finished or not run: ``drc``, ``ir``, ``gatesim``, ``equiv``, ``mutants``, ``clocks``, ``sdc``,
-``constrained``, ``exceptions``, ``routing``, ``goals`` and ``record``. On this layout the project's own checks
+Not finished when the run was recorded: ``drc``, ``ir``, ``gatesim``, ``mutants``, ``routing``, ``goals`` and
+``record``. CI ran ``mutants`` on the same RTL and bench, and it passed. On this layout the project's own checks
 passed: scan shift through all 17 chains with no mismatch, four-state resets on the RTL and the synthesized netlist
 with no unknown control output, clock insertion 325.8 / 192.3 ps, skew 38.7 / 22.8 ps and port-register spread
 16.4 / 8.8 ps at SS / FF in both modes, and the utilization, SLVT, slice band and floorplan checks. A CI run from a
