@@ -193,8 +193,8 @@ reset, and APB accesses served on registered PSEL and PENABLE. The review gave C
      - The ten macros draw 20 mW in 9.5% of the core, and the routed run's own analysis gives 4.3% drop on VDD
        against the 3% limit.
      - serious
-     - The M5 straps were halved in pitch to 2.7 um. The routed run's analysis then read 4.4%, so the cause
-       lies elsewhere and the item stays open.
+     - The M5 straps were halved in pitch to 2.7 um. The sign-off analysis then read 3.86% on VDD, worst at a
+       payload macro, so the macro grid needs its own M6 and M7 straps. The item stays open.
      - sign-off grid and IR checks
    * - C8
      - The stage budgets of the specification were still those of four lanes and of the tag decode in RR.

@@ -572,5 +572,5 @@ changes (cases C1 and C2), not from a run. Later RTL changes need a reason from 
 
 The block has been routed and signed off in part, as the run records say. The first sign-off run passed every check
 that finished before it was recorded except ``electrical``, where the scan enable tree missed the slew limit, and
-the ECO stage now mends that. Its DRC, IR drop, gate simulation and routing checks had not finished. The layout tool's own
-supply analysis reads 4.4% drop on VDD against the 3% limit, so the power grid is still open.
+the ECO stage now mends that. Gate simulation, routing and all timing checks passed, and its DRC had not finished. The IR drop on VDD is 3.86%
+against the 3% limit, worst at a payload macro, so the macro grid is still open.

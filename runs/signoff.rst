@@ -38,6 +38,11 @@ were still running then.
     PASS  constrained  19 of 19 items passed, 4260 s
     PASS  clocks       16 of 16 items passed, 4260 s
     PASS  sdc          21 of 21 items passed, 4263 s
+    FAIL  ir           1 of 2 items passed, 4443 s
+            fail drop/VDD: 3.862 % (at most 3), 27 mV at g_lane[2].u_payload.u_ram_low.u_macro (138.726, 113.184)
+            note: static, with ideal supplies: VDD over its 9 pin shapes on M9; VSS over its 9 pin shapes on M9
+    PASS  routing      6 of 6 items passed, 4730 s
+    PASS  gatesim      20 of 20 items passed, 4917 s
 
 The worst paths at sign-off, from the command's timing reports::
 
@@ -58,8 +63,11 @@ violations, and its own sign-off run of ``electrical``, ``slack``, ``routing`` a
 as far as it went.
 
 The power grid stays open. The layout tool's supply analysis read 4.65% on VDD before the M5 pitch was halved and
-4.44% after, while the average drop fell from 1.95 to 1.56 mV, so the worst point is not set by the M5 pitch.
-The next step is to find that point in the command's voltage map and strengthen the grid there.
+4.44% after, while the average drop fell from 1.95 to 1.56 mV, so the worst point is not set by the M5 pitch. The
+command's analysis, with the workload's activity at TT and 2.0 mW on each macro, puts the worst point on VDD at a
+payload macro, 27 mV (3.86%), while VSS passes. Each macro's M4 supply pins reach M9 through the macro grid's M5
+straps and then the core's M6 to M8 pitches, which are no denser over the macro row than elsewhere, although the ten
+macros draw about 29 mA there. The next step is a macro grid with its own dense M6 and M7 straps and via arrays.
 
 =============================  =================  =================
 Figure                         Before (0e35c72)   After ECO (28a3b9e)
@@ -80,8 +88,7 @@ with the most are via rules of the upper grid and of the signal vias (``V5.M6.AU
 classes a stock ASAP7 block also shows, and it had not given that verdict, so this list is only what the windows
 held.
 
-Not finished when the run was recorded: ``drc``, ``ir``, ``gatesim``, ``mutants``, ``routing``, ``goals`` and
-``record``. CI ran ``mutants`` on the same RTL and bench, and it passed. On this layout the project's own checks
+Not finished when the run was recorded: ``drc``, ``mutants``, ``goals`` and ``record``. CI ran ``mutants`` on the same RTL and bench, and it passed. On this layout the project's own checks
 passed: scan shift through all 17 chains with no mismatch, four-state resets on the RTL and the synthesized netlist
 with no unknown control output, clock insertion 325.8 / 192.3 ps, skew 38.7 / 22.8 ps and port-register spread
 16.4 / 8.8 ps at SS / FF in both modes, and the utilization, SLVT, slice band and floorplan checks. A CI run from a
