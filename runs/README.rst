@@ -17,5 +17,6 @@ Run                    Commit      Stage        WNS     TNS    Hold    Overflow 
 ``route.rst`` first    6b018a5*    views        +23.7   0      +31.2   0         0      14,064
 ``route.rst`` second   4cd211c*    views        +3.1    0      +30.0   0         0      13,953
 ``route.rst`` third    d163053     views        +22.0   0      +26.7   0         0      13,942
-``signoff.rst``        0e35c72     sign-off     +39.4   0      +9.6    0         0      13,904
+``signoff.rst``        0e35c72     sign-off     +39.4   0      +8.4    0         0      12,878
+``signoff.rst`` ECO    28a3b9e     sign-off     +39.4   0      +8.4    0         n/a    n/a
 =====================  ==========  ===========  ======  =====  ======  ========  =====  ==========

@@ -9,9 +9,8 @@ violations. The command ran with four cores and ``patience = 2``.
 Results
 -------
 
-These are the lines the command printed before the run was recorded. The DRC runs the kit's deck window by
-window, one window in about four minutes, so it, the IR drop and the figures that the command writes only at its end
-were still running then.
+The run took 90 minutes and ended with ``SIGNOFF FAIL iex (not signed off): 26 passed; failed: ir,
+electrical``. Its figures are in ``runs/signoff.csv``.
 
 ::
 
@@ -43,12 +42,17 @@ were still running then.
             note: static, with ideal supplies: VDD over its 9 pin shapes on M9; VSS over its 9 pin shapes on M9
     PASS  routing      6 of 6 items passed, 4730 s
     PASS  gatesim      20 of 20 items passed, 4917 s
+    PASS  drc          3 of 3 items passed, 5309 s
+            note: the deck ran on 50 of the die's 247 windows; --seed draws others
+            note: 60136 markers lie in 12 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed, 5386 s
+    PASS  goals        3 of 3 items passed, 0 s
 
 The worst paths at sign-off, from the command's timing reports::
 
     func SS  setup +39.4 ps  u_counters.forward_event[6] -> u_counters.g_counter[10].value[47]
     func SS  hold  +26.3 ps
-    func FF  hold   +9.6 ps
+    func FF  hold   +9.6 ps in the clk group, +8.4 ps over all groups (hold_slack_ns 0.00836)
     path delay group (crossings), worst +133.0 ps, u_apb.request_index_q[4] -> u_counters.hold_q[22]
 
 Cause and fix
@@ -59,8 +63,7 @@ buffers of the level above. The stitch script builds that tree of BUFx4 and mark
 ``scan_en`` is constant in the functional mode and repair would otherwise remove the buffers. The ECO stage
 (``flow/eco.tcl``, commit 28a3b9e) now swaps every tree buffer that drives other tree buffers for BUFx12f of its
 flavor. The rebuilt ECO kept setup (+21.3 ps at SS in the layout tool) and hold (+10.1 ps at FF) with no router
-violations, and its own sign-off run of ``electrical``, ``slack``, ``routing`` and ``placement`` is recorded below
-as far as it went.
+violations, and its own sign-off run is recorded below.
 
 The power grid stays open. The layout tool's supply analysis read 4.65% on VDD before the M5 pitch was halved and
 4.44% after, while the average drop fell from 1.95 to 1.56 mV, so the worst point is not set by the M5 pitch. The
@@ -72,23 +75,29 @@ macros draw about 29 mA there. The next step is a macro grid with its own dense 
 =============================  =================  =================
 Figure                         Before (0e35c72)   After ECO (28a3b9e)
 =============================  =================  =================
-slew misses at SS              9, worst 17 ps     see below
+slew misses at SS              9, worst 17 ps     none (sign-off)
 setup WNS at SS (layout tool)  +21.3 ps           +21.3 ps
 hold WNS at FF (layout tool)   +10.1 ps           +10.1 ps
 router violations              0                  0
 =============================  =================  =================
 
-DRC markers
------------
+DRC
+---
 
-When the run was recorded, 20 of the deck's 50 windows had finished with 35,437 markers between them. The classes
-with the most are via rules of the upper grid and of the signal vias (``V5.M6.AUX.2`` 10,405, ``V4.M5.AUX.2``
-6,608, ``V7.M8.AUX.2`` 6,072, ``V2.M3.AUX.2`` 3,284, ``V6.M7.AUX.2`` 2,302), M4 and M5 spacing (``M4.S.5`` 2,682,
-``M5.S.5`` 852) and rules inside the cells (``LIG.S.4-5`` 1,074, ``GATE.S.1`` 868). The command judges which
-classes a stock ASAP7 block also shows, and it had not given that verdict, so this list is only what the windows
-held.
+The deck ran on 50 of the die's 247 windows and passed. Its markers lie in twelve rules that stock ASAP7 blocks
+break too, which the command does not judge. The classes with the most are via rules of the grid and of the signal
+vias (``V5.M6.AUX.2``, ``V4.M5.AUX.2``, ``V7.M8.AUX.2``, ``V2.M3.AUX.2``, ``V6.M7.AUX.2``), M4 and M5 spacing
+(``M4.S.5``, ``M5.S.5``) and rules inside the cells (``LIG.S.4-5``, ``GATE.S.1``).
 
-Not finished when the run was recorded: ``drc``, ``mutants``, ``goals`` and ``record``. CI ran ``mutants`` on the same RTL and bench, and it passed. On this layout the project's own checks
+ECO run
+-------
+
+The ECO layout of 28a3b9e, with the rest of the flow unchanged, then passed ``electrical`` (13 of 13 items),
+``slack`` (36 of 36), ``placement``, ``grid`` and ``macros`` in a sign-off run of those checks, so the slew miss is
+closed in the committed flow. Its ``ir`` was not rerun, and the ECO does not touch the grid.
+
+Not judged: ``frozen``, ``antenna`` (ASAP7 has no antenna rules), ``rebuilt``, ``levels`` and ``faults`` (none
+listed), and ``record``, whose figures this run wrote for the first time. On this layout the project's own checks
 passed: scan shift through all 17 chains with no mismatch, four-state resets on the RTL and the synthesized netlist
 with no unknown control output, clock insertion 325.8 / 192.3 ps, skew 38.7 / 22.8 ps and port-register spread
 16.4 / 8.8 ps at SS / FF in both modes, and the utilization, SLVT, slice band and floorplan checks. A CI run from a
