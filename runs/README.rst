@@ -5,7 +5,9 @@ Each row is one run of the flow at full size that decided something. Slack is at
 functional mode, in ps, from the layout tool's estimate at the stage reached unless the row
 says sign-off. A commit with an asterisk is the nearest one; the run was made on the working tree
 just before it. Area is the standard-cell area without taps and fill. A record of each run
-with its cause and outcome is in the file named in the first column.
+with its cause and outcome is in the file named in the first column. ``signoff.csv`` is written by the sign-off
+command (``signoff run signoff/iex.toml --record``) with the main figures of the last whole run, which later runs
+are held to.
 
 =====================  ==========  ===========  ======  =====  ======  ========  =====  ==========
 Run                    Commit      Stage        WNS     TNS    Hold    Overflow  DRC    Area (um2)
