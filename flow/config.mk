@@ -61,9 +61,9 @@ export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_repair.tcl
 
 # Clock tree
 # One tree for each clock from its port, built of LVT buffers and sized for M5 wires by the
-# hook. The tree step's own repair is skipped. The post-tree hook puts the root levels under a
-# non-default rule, reads the constraints again, since the port budgets count from the tree's
-# mean arrival, and repairs setup and hold at both corners on them.
+# hook. The tree step's own repair is skipped. The post-tree hook puts the buffer nets above
+# the clock gates under a non-default rule, reads the constraints again, since the port budgets
+# count from the tree's mean arrival, and repairs setup and hold at both corners on them.
 export PRE_CTS_TCL = $(DESIGN_DIR)/cts.tcl
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
                   -root_buf BUFx12_ASAP7_75t_L -max_skew 40 -apply_ndr none
@@ -73,7 +73,8 @@ export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # Routing
-# The clock nets above the registers route on M5 to M7, set by the hook before global routing.
+# The clock nets that drive only clock buffers route on M5 to M7, set by the hook before
+# global routing. Nets into clock gates, registers and macros keep the signal layers.
 export MIN_CLK_ROUTING_LAYER = M5
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/route.tcl
 

@@ -45,6 +45,6 @@ detailed_placement
 # Non-default rule for the root levels
 # Double spacing halves the trunk's coupling. The width stays the layer's own, because the
 # kit's width tables on M2 to M7 allow no width between one and five times the least, and the
-# router drops a wider rule altogether. The post-tree hook gives the rule to every clock net
-# that drives no register.
+# router drops a wider rule altogether. The post-tree hook gives the rule to the buffer nets
+# above the clock gates.
 create_ndr -name clock_root -spacing *2
