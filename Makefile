@@ -183,14 +183,24 @@ check-layout-cases: $(BUILD)/place/iex_place.def
 	LAYOUT_DEF=$(BUILD)/place/iex_place.def tclsh tests/cases/layout/run.tcl
 
 # Continuous integration
-# The bench with coverage and mutants, the flow at full size through routing, the early
-# constraint check on the placed layout, the floorplan and scan checks, the equivalence of
+# The function checks of the sign-off command (bench, coverage, mutants) run beside the layout
+# work, each at its own thread count: the flow at full size through routing and the ECO, the
+# early constraint check on the placed layout, the floorplan and scan checks, the equivalence of
 # the last netlist, and the layout and slack checks of the sign-off command on the routed
 # layout. Misses that signoff/pending lists leave it open, others fail it.
+FUNCTION_CORES ?= 4
 SIGNOFF_RUN = signoff run signoff/iex.toml -D build=$(BUILD) -j $(NUM_CORES)
 
+.PHONY: ci-function ci-layout
+
 ci:
-	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	$(MAKE) -j 2 --output-sync=target ci-function ci-layout
+
+ci-function:
+	signoff run signoff/iex.toml -D build=$(BUILD) -j $(FUNCTION_CORES) \
+	  --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+ci-layout:
 	$(MAKE) final
 	$(SIGNOFF_RUN) --early $(BUILD)/place/iex_place.def --out build/signoff/ci_early
 	$(MAKE) check-layout
