@@ -7,7 +7,7 @@ says sign-off. A commit with an asterisk is the nearest one; the run was made on
 just before it. Area is the standard-cell area without taps and fill. A record of each run
 with its cause and outcome is in the file named in the first column. ``signoff.csv`` is written by the sign-off
 command (``signoff run signoff/iex.toml --record``) with the main figures of the last whole run, which later runs
-are held to.
+are held to. ``hold.rst`` says where the hold buffers of the third routed run sit and why.
 
 =====================  ==========  ===========  ======  =====  ======  ========  =====  ==========
 Run                    Commit      Stage        WNS     TNS    Hold    Overflow  DRC    Area (um2)
