@@ -33,7 +33,8 @@
     "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=random", "+test=random +seed=7", "+test=core_reset", "+test=apb_reset",
-                 "+test=counters", "+test=collisions", "+test=lane_enable", "+test=zero_operand", "+test=power_up"]
+                 "+test=counters", "+test=collisions", "+test=lane_enable", "+test=zero_operand", "+test=power_up",
+                 "+test=handshake_reset"]
   },
   "spec": "doc/specification.rst",
   "model": "model/iex_model.sv",

@@ -99,9 +99,9 @@ module iex_tb;
     #(1.4142ns);
     forever begin
       pclk = 1;
-      #(2.0ns);
+      #(PCLK_PERIOD_NS * 0.5 * 1ns);
       pclk = 0;
-      #(2.0ns);
+      #(PCLK_PERIOD_NS * 0.5 * 1ns);
     end
   end
 
@@ -151,10 +151,16 @@ module iex_tb;
         apb_pwdata = bench.apb_pwdata;
         ->bench.pcycle_done;
 
-        // A run may move the reset edges later in the low phase, which shifts them against clk but not against pclk
+        // A run may move the reset edges later in the low phase, which shifts them against clk but not against pclk,
+        // and may move the rising edge past the next rising pclk edge
         if (bench.presetn !== presetn) begin
-          if (bench.presetn_delay_ns > 0.0) begin
-            #(bench.presetn_delay_ns * 1ns);
+          real delay_ns;
+          delay_ns = bench.presetn_delay_ns;
+          if (bench.presetn === 1'b1 && bench.presetn_rise_delay_ns >= 0.0) begin
+            delay_ns = bench.presetn_rise_delay_ns;
+          end
+          if (delay_ns > 0.0) begin
+            #(delay_ns * 1ns);
           end
           presetn = bench.presetn;
         end

@@ -11,6 +11,7 @@ package iex_tb_pkg;
   localparam int COUNTER_LOADS = 3 * NUM_LANES;
   localparam int COUNTER_CYCLES = 3 * NUM_LANES + 1;
   localparam int NEVER = 32'h3fff_ffff;
+  localparam real PCLK_PERIOD_NS = 4.0;
   localparam int LOAD_AHEAD = 5;
   localparam int RANDOM_ENTRIES = 28;
   localparam logic [47:0] MASK48 = 48'hffff_ffff_ffff;
@@ -109,14 +110,17 @@ package iex_tb_pkg;
     int presetn_fall_pcycle = -100;
     int presetn_rise_pcycle = -100;
     realtime presetn_fall_time = 0;
+    realtime presetn_rise_time = 0;
 
     // An APB reset pulse that a run schedules in one cycle of its next access, and where its edges fall within the
-    // low phase of pclk
+    // low phase of pclk. A rise delay of 0 or more replaces the delay for the rising edge alone, and may place it
+    // after the next rising pclk edge.
     int pulse_cycle = 0;
     int pulse_edges = 2;
     int pulse_fall_pcycle = -100;
     int pulse_rise_pcycle = -100;
     real presetn_delay_ns = 0.0;
+    real presetn_rise_delay_ns = -1.0;
 
     // The value that the last low-half read copied lies in [lower, upper], modulo 2^48
     logic [31:0] last_low = '0;
@@ -812,6 +816,8 @@ package iex_tb_pkg;
           end
         end else begin
           presetn_rise_pcycle = pcycle;
+          presetn_rise_time = $realtime + (presetn_rise_delay_ns >= 0.0 ? presetn_rise_delay_ns : presetn_delay_ns) *
+                              1ns;
         end
       end
       presetn = presetn_next;
@@ -2080,6 +2086,136 @@ package iex_tb_pkg;
       check_all_counters();
     endtask
 
+    // Rising pclk edge that ends cycle 4 of the last access, where a counter request leaves
+    function realtime request_time();
+      return apb_last_setup_time + 3.5 * PCLK_PERIOD_NS * 1ns;
+    endfunction
+
+    // APB reset from cycle 3 of a preset of idle lane 3's branch counter, released just after the edge that ends
+    // cycle 4. The core side is in reset when the request leaves and out of it while the request is still up. It acts
+    // only on a request that it has first seen low, so the preset never lands.
+    task preset_in_handshake_reset(int index);
+      int n;
+      bit error;
+      bit abandoned;
+      longint unsigned old_value;
+      longint unsigned new_value;
+      longint unsigned value;
+      logic [31:0] unused;
+      realtime leaves;
+      n = 3 * 3 + COUNTER_BRANCHES;
+      old_value = 64'h0000_2d2d_4b4b_0000 + longint'(index);
+      new_value = 64'h0000_d2d2_b4b4_ff00 + longint'(index);
+      preset_counter(n, old_value);
+      expect_write(12'h100 + 12'(8 * n), new_value[31:0]);
+
+      // One pcycle between the edges, with the rise past the rising edge, keeps presetn low at two rising edges
+      presetn_delay_ns = index % 2 == 0 ? 0.3 : 1.5;
+      presetn_rise_delay_ns = 0.5 * PCLK_PERIOD_NS + 0.1 + 0.24 * real'(index / 2);
+      pulse_cycle = 3;
+      pulse_edges = 1;
+      apb_access(1, 12'h104 + 12'(8 * n), {16'hbeef, new_value[47:32]}, unused, error, abandoned);
+      leaves = request_time();
+      if (presetn_fall_pcycle - apb_last_setup_pcycle + 1 != 3 ||
+          presetn_fall_time + 3.0 * clk_period_ns * 1ns >= leaves || presetn_rise_time <= leaves) begin
+        fail($sformatf("bench placed the APB reset from %0t to %0t around a request at %0t", presetn_fall_time,
+                       presetn_rise_time, leaves));
+      end
+      if (!abandoned) begin
+        fail("preset with the APB reset from its cycle 3 ended");
+      end
+
+      read_counter(n, value);
+      if (value != old_value) begin
+        fail($sformatf({"counter %0d reads %012h after a preset whose request left while the core side was in reset, ",
+                        "expected %012h"}, n, value, old_value));
+      end
+    endtask
+
+    // APB reset from cycle 5 of a preset of the cycle counter, released just after the edge that ends cycle 6. The
+    // core side takes the preset before its reset and leaves reset while the request is still up. The preset lands
+    // once, so a later copy counts the cycles from the preset's request to the copy's, within the four cycles that
+    // each takes to be acknowledged.
+    task cycle_preset_in_handshake_reset(int index);
+      int n;
+      int start;
+      int elapsed;
+      bit error;
+      bit abandoned;
+      longint unsigned value;
+      longint unsigned copy;
+      logic [31:0] data;
+      logic [31:0] unused;
+      logic [15:0] high;
+      realtime leaves;
+      real distance;
+      n = COUNTER_CYCLES;
+      value = 64'h0000_7fff_ffc0 + (longint'(index) << 40);
+      expect_write(12'h100 + 12'(8 * n), value[31:0]);
+
+      presetn_delay_ns = index % 2 == 0 ? 0.3 : 1.5;
+      presetn_rise_delay_ns = 0.5 * PCLK_PERIOD_NS + 0.1 + 0.24 * real'(index / 2);
+      pulse_cycle = 5;
+      pulse_edges = 1;
+      apb_access(1, 12'h104 + 12'(8 * n), 32'(value[47:32]), unused, error, abandoned);
+      leaves = request_time();
+      if (presetn_fall_pcycle - apb_last_setup_pcycle + 1 != 5 ||
+          leaves + 4.0 * clk_period_ns * 1ns >= presetn_fall_time + 2.0 * clk_period_ns * 1ns ||
+          presetn_rise_time <= leaves + 2.0 * PCLK_PERIOD_NS * 1ns) begin
+        fail($sformatf("bench placed the APB reset from %0t to %0t around a request at %0t", presetn_fall_time,
+                       presetn_rise_time, leaves));
+      end
+      if (!abandoned) begin
+        fail("preset with the APB reset from its cycle 5 ended");
+      end
+
+      // Copy
+      apb_read(12'h100 + 12'(8 * n), data, error);
+      start = apb_last_setup_clk;
+      if (error) begin
+        fail("cycle counter read after the APB reset ended with PSLVERR");
+      end
+      distance = (request_time() - leaves) / (clk_period_ns * 1ns);
+      elapsed = int'(data - value[31:0]);
+      if (real'(elapsed) < distance - 5.0 || real'(elapsed) > distance + 5.0) begin
+        fail($sformatf({"cycle counter copy %08h is %0d cycles past its preset to %012h, whose request left %0.1f cycles ",
+                        "before the copy's"}, data, elapsed, value, distance));
+      end
+      copy = (value + longint'(elapsed)) & MASK48;
+      model.preset_counter(n, copy, longint'(cycle - start + 3));
+      last_low = data;
+      last_lower = copy;
+      last_upper = copy;
+      read_counter_high(n, high);
+    endtask
+
+    task run_handshake_reset();
+      power_on(1);
+      wrong_source_percent = 5;
+      traffic_enable = 1;
+      wait_cycles(100);
+
+      // Lane 3 stops, so that its counters hold still
+      lane_traffic[3] = 0;
+      wait_cycles(12);
+
+      // APB resets whose core-side release comes while a preset request is still up, at several phases against clk
+      for (int index = 0; index < 12; index++) begin
+        preset_in_handshake_reset(index);
+      end
+      for (int index = 0; index < 12; index++) begin
+        cycle_preset_in_handshake_reset(index);
+      end
+      presetn_delay_ns = 0.0;
+      presetn_rise_delay_ns = -1.0;
+      pulse_edges = 2;
+
+      lane_traffic[3] = 1;
+      wait_cycles(100);
+      drain();
+      check_all_counters();
+    endtask
+
     task run_power_up();
       int first_accepting;
       logic [NUM_LANES-1:0] disabled;
@@ -2147,6 +2283,7 @@ package iex_tb_pkg;
         "lane_enable": run_lane_enable();
         "zero_operand": run_zero_operand();
         "power_up": run_power_up();
+        "handshake_reset": run_handshake_reset();
         default: fail($sformatf("unknown run %s", test_name));
       endcase
       wait_cycles(10);
