@@ -553,15 +553,24 @@ Run                           Content
 The goals are at least 1.0 operation per lane per cycle, at least 1.0 dependent add per cycle, and at most 7 cycles
 from issue to result. Every reset run also issues a request in exactly the first accepting cycle after the reset.
 
-The sign-off command draws 30 mutants over all modules and 20 more in control logic. The bench caught all 30 and 18
-of the 20 in its last mutant run. Both survivors are in the counter handshake and change no outcome that a
-zero-delay simulation can show. Survivor 94 inverts the acknowledge condition under which the APB side loads the
-upper bits of its read register, and the register still ends with the same bits, because the core loads its hold
-register two ``pclk`` edges before the synchronized acknowledge rises. Survivor 96 holds the core side's request arm
-at 1. It guards against a request that is still up when the core side leaves the APB reset while its index and
-value are being cleared, a race within one edge that a zero-delay simulation cannot produce, since there the APB
-reset also clears the request's write bit and a stale request only takes a copy. We list both as weaknesses of the
-bench, not of the design.
+The sign-off command draws 30 mutants over all modules and 20 more in control logic. In its mutant run on the bench
+of commit f918583, the bench caught all 30 and 19 of the 20. Survivor 96 of the earlier runs, which holds the core
+side's request arm at 1, is caught by ``+test=handshake_reset``. That run releases ``presetn`` 0.1 to 1.3 ns after a
+rising ``pclk`` edge, so that the core side leaves its reset while a preset request is still up with its write bit
+set. A preset whose request left while the core side was in reset must not land, and one that the core side took
+before its reset must land only once, which a later copy of the cycle counter shows. The mutant lands the first and
+repeats the second.
+
+Survivor 94 inverts the state match of the read register's upper bits, so that the APB side loads them from the hold
+register while the synchronized acknowledge is high in every state except REQUEST, instead of in REQUEST. That gives
+another value only if the hold register changes, or an APB reset clears the read register, while the synchronized
+acknowledge is high outside REQUEST. Neither can happen with the specified clocks and a ``presetn`` that stays low
+for its two ``pclk`` cycles. The hold register loads only for a new request, which the APB side raises only after it
+has seen the acknowledge low. An APB reset clears the acknowledge on the core side within three ``clk`` cycles of
+its fall, several ``pclk`` edges before the APB side leaves reset, and the core side does not raise it again before
+the APB side sends a new request. It would take a core clock slower than the APB clock for the acknowledge to
+outlast the APB side's reset. No run can catch the mutant, and we list it as a survivor that no test reaches. This
+rests on the reasoning above, and we have not proved it formally.
 
 
 Status
