@@ -548,6 +548,8 @@ Run                           Content
 ``+test=collisions``          dispatch and issue of one entry, register-file write collisions, write-through
 ``+test=lane_enable``         both enable sequences in mid-traffic, and one broken sequence
 ``+test=zero_operand``        zero and immediate flags on a freshly reset block
+``+test=handshake_reset``     APB resets released at swept phases against ``clk`` while a counter preset request
+                              is up, before and after the core side takes it
 ============================  ================================================================================
 
 The goals are at least 1.0 operation per lane per cycle, at least 1.0 dependent add per cycle, and at most 7 cycles

@@ -130,7 +130,7 @@ package iex_tb_pkg;
     // Error reporting
     function void fail(string message);
       errors++;
-      $display("MISMATCH at %0t ns, clk cycle %0d: %s", $realtime, cycle, message);
+      $display("MISMATCH at %0t, clk cycle %0d: %s", $realtime, cycle, message);
       $error("%s", message);
       if (errors >= 20) begin
         $display("BENCH FAIL");
