@@ -208,9 +208,10 @@ ci-layout:
 	$(SIGNOFF_RUN) --only placement,macros,grid,routing,slack --out build/signoff/ci_layout
 
 # Sign-off: every stage to GDS and the views, the whole sign-off run, and the project's own
-# checks of what the command does not measure
+# checks of what the command does not measure. The whole run writes its main figures to
+# runs/signoff.csv, which CI's partial runs are then held to.
 signoff: views
-	$(SIGNOFF_RUN) --out build/signoff/iex
+	$(SIGNOFF_RUN) --record --out build/signoff/iex
 	$(MAKE) check-layout
 	$(MAKE) checks
 

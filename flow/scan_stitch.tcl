@@ -236,3 +236,51 @@ foreach inst $tree {
   $inst setDoNotTouch 1
 }
 puts "Scan enable: $sink_count sinks under $buffers buffers in $level levels"
+
+# Port buffers of the chains
+# The flow buffers the ports before global placement, when the scan ports are still
+# unconnected, so each chain's ports get their buffers here. They are kept from later
+# repairs like the scan_en tree.
+set port_buffer [[ord::get_db] findMaster BUFx2_$flavor]
+if {$port_buffer eq "NULL"} {
+  error "buffer BUFx2_$flavor is not in the libraries"
+}
+set core [$block getCoreArea]
+
+proc place_at_port {inst bterm core} {
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+}
+
+set port_buffers 0
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set port_net [$scan_in getNet]
+  set inst [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
+  set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm A] connect $port_net
+  [$inst findITerm Y] connect $net
+  place_at_port $inst $scan_in $core
+
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set chain_net [$scan_out getNet]
+  set inst [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+  set net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+  $scan_out disconnect
+  $scan_out connect $net
+  [$inst findITerm A] connect $chain_net
+  [$inst findITerm Y] connect $net
+  place_at_port $inst $scan_out $core
+  incr port_buffers 2
+}
+puts "Scan ports: $port_buffers buffers"
