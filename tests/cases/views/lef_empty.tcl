@@ -1,0 +1,2 @@
+# An abstract with nothing in it
+make_empty

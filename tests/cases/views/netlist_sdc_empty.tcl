@@ -1,0 +1,2 @@
+# Constraints with nothing in them
+make_empty

@@ -1,0 +1,2 @@
+# A netlist cut off among its instances
+truncate_to 2000000
