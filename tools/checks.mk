@@ -201,4 +201,79 @@ check-cases: $(SYNTH_NETLIST) $(if $(LAST_LAYOUT_STAGE),$(CHECKS)/netlist/iex_$(
 	  CASE_PLACED_DEF=$(BUILD)/place/iex_place.def CASE_RTL="$(RTL_FILES)" \
 	  tclsh tests/cases/checks/run.tcl $(CASES)
 
+# Hand-off views
+# Each view is read back as the integration of the block reads it: the abstract LEF in
+# OpenROAD, the GDS in KLayout, and the netlist with its parasitics and constraints and the
+# Liberty models in OpenSTA, one corner a session. The views are only read, so the target
+# names no file that make could rebuild, and each script says which view is missing.
+VIEW_DIR ?= $(BUILD)/views
+VIEW_LAYOUT_DEF ?= $(BUILD)/final/iex_final.def
+VIEW_FLOORPLAN_DEF ?= $(BUILD)/floorplan/iex_floorplan.def
+VIEW_CHECKS ?= $(CHECKS)/views
+VIEW_EMPTY_CELLS = fakeregfile_32x46
+STA ?= sta
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+view_libs = $(foreach vt,LVT RVT SLVT,\
+              $(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+              $(CHECK_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+              $(CHECK_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+              $(CHECK_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+              $(CHECK_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+            $(CHECK_LIB_DIR)/fakeregfile_32x46.lib
+VIEW_ENV = VIEW_NETLIST=$(VIEW_DIR)/iex.v LAYOUT_DEF=$(VIEW_LAYOUT_DEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+           VIEW_WORK=$(VIEW_CHECKS)
+VIEW_OPENROAD = $(OPENROAD) -exit -no_splash -no_init -threads $(CHECK_THREADS)
+VIEW_STA = $(STA) -no_splash -threads $(CHECK_THREADS) -exit
+
+# Runs one read-back with its log, printing its summary lines
+define view_check
+log=$(VIEW_CHECKS)/$(1).log; \
+$(2) > $$log 2>&1; status=$$?; \
+grep -hE "^(outline|[0-9]+ (ports|cells|drivers|endpoints|datapath)|Slices: [0-9]|scan_en held|clk |VDD|VSS|obstructions|iex |(func|shift) |port |[a-z0-9_]+\[[0-9]+\] |  |PASS|FAIL)" $$log; \
+if [ $$status -ne 0 ] || ! grep -q "^PASS" $$log; then tail -3 $$log; echo "$(1): exit $$status"; failed="$$failed $(1)"; fi
+endef
+
+.PHONY: check-views check-views-slices check-views-cases
+
+# The netlist runs at each corner come first, since the Liberty check compares the model
+# with the block's own timing of the named ports at the same corner.
+check-views:
+	@rm -rf $(VIEW_CHECKS)
+	@mkdir -p $(VIEW_CHECKS)
+	@echo "views: $(VIEW_DIR), outline from $(VIEW_LAYOUT_DEF)"
+	@failed=; \
+	$(call view_check,lef,$(VIEW_ENV) VIEW_LEF=$(VIEW_DIR)/iex.lef $(VIEW_OPENROAD) scripts/views/check_lef.tcl); \
+	$(call view_check,gds,$(VIEW_ENV) VIEW_GDS=$(VIEW_DIR)/iex.gds GDS_EMPTY_CELLS="$(VIEW_EMPTY_CELLS)" \
+	  $(PYTHON) scripts/views/check_gds.py); \
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(call view_libs,SS)"; else libs="$(call view_libs,FF)"; fi; \
+	  for mode in func shift; do \
+	    if [ $$mode = func ]; then ports=$(VIEW_CHECKS)/block_ports_$$corner.txt; else ports=; fi; \
+	    $(call view_check,netlist_$${mode}_$$corner,$(VIEW_ENV) VIEW_SPEF=$(VIEW_DIR)/iex_$$corner.spef \
+	      VIEW_SDC=$(VIEW_DIR)/iex_$$mode.sdc VIEW_MODE=$$mode VIEW_CORNER=$$corner LIBERTY="$$libs" \
+	      BLOCK_PORTS=$$ports $(VIEW_STA) scripts/views/check_netlist.tcl); \
+	  done; \
+	  $(call view_check,liberty_$$corner,$(VIEW_ENV) VIEW_LIBERTY=$(VIEW_DIR)/iex_$$corner.lib \
+	    BLOCK_PORTS=$(VIEW_CHECKS)/block_ports_$$corner.txt $(VIEW_STA) scripts/views/check_liberty.tcl); \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL views:$$failed"; exit 1; fi; \
+	echo "PASS views: LEF, GDS, netlist with parasitics in both modes, Liberty at SS and FF"
+
+# The slice placement script on the block's floorplan in a session of its own
+check-views-slices:
+	@mkdir -p $(VIEW_CHECKS)
+	@failed=; \
+	$(call view_check,slices_script,CHECK_DEF=$(VIEW_FLOORPLAN_DEF) SLICES_DEF=$(VIEW_CHECKS)/slices.def \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(VIEW_OPENROAD) scripts/views/place_slices.tcl); \
+	$(call view_check,slices_placed,CHECK_DEF=$(VIEW_CHECKS)/slices.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(VIEW_OPENROAD) scripts/check_slices.tcl); \
+	if [ -n "$$failed" ]; then echo "FAIL slice script:$$failed"; exit 1; fi
+
+# The view checks on their bad inputs, listed in tests/cases/views/cases.txt
+check-views-cases:
+	@VIEW_DIR=$(VIEW_DIR) LAYOUT_DEF=$(VIEW_LAYOUT_DEF) FLOORPLAN_DEF=$(VIEW_FLOORPLAN_DEF) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) LIBERTY="$(call view_libs,SS)" CASES_DIR=$(VIEW_CHECKS)/cases \
+	  OPENROAD="$(VIEW_OPENROAD)" STA="$(VIEW_STA)" PYTHON="$(PYTHON)" GDS_EMPTY_CELLS="$(VIEW_EMPTY_CELLS)" \
+	  tclsh tests/cases/views/run.tcl $(CASES)
+
 .DEFAULT_GOAL := $(checks_default_goal)
