@@ -1,0 +1,373 @@
+Chinle-IEX integration notes
+============================
+
+Chinle-IEX is the integer execution cluster of one core. The core takes it as a hard macro, one per core, so the
+processor places it 96 times. The block is closed flat, as one level, in ASAP7 at 1.175 GHz (a ``clk`` period of
+851 ps) with an APB clock ``pclk`` of 4.0 ns. What the ports carry and when is in the Chinle-IEX interface document,
+and how the block is built is in the Chinle-IEX specification. These notes give what the core needs to place, supply,
+clock, time and test the block, and say how we checked each hand-off view.
+
+The figures come from the layout in ``build/iex``, read back at commit 5601285 with the checks of commit 13cbc48.
+That layout was made by the flow of d163053 (the third routed run of the routing record), before the change of the
+M5 strap pitch in 0e35c72. A new power grid is being built, so each figure names its run, and the read-back of the
+views (``make check-views``, Hand-off views below) is repeated on every new layout.
+
+
+Outline
+-------
+
+The block is a rectangle of 186.246 x 125.820 um (23,433.5 um2), with its origin at the south-west corner. The core
+area inside it is 181.926 x 121.500 um, 2.16 um in from each edge. We read the abstract and the GDS only in R0,
+which puts the clock entry at the south-west corner and the payload macros at the north-east.
+
+The abstract obstructs M1 to M9 over the whole outline, so the top routes no wire across the block, and signals
+reach it only at its pins. Nothing of the block lies outside the outline.
+
+
+Pins
+----
+
+Signal pins are 0.024 um wide and 0.084 um deep, on M5 on the north and south edges and on M4 on the west and east
+edges. They stand four tracks (0.192 um) apart, except the load and result data, which enter at the height of their
+bit's slice. Slice *b* is the band from y = 16.20 + 1.35 *b* um to 1.35 um above that, measured from the block's
+south-west corner, with bit 0 at the south.
+
+======  =====  =====================================================================================  =====
+Edge    Layer  Pins, in order                                                                         Count
+======  =====  =====================================================================================  =====
+north   M5     ``issue_*`` and ``dispatch_*``, one group of 88 per lane, lane 0 westmost, each group  440
+               centered over its lane's two payload macros. Within a group, west to east:
+               ``issue_valid``, ``issue_entry``, ``issue_src1_sel``, ``issue_src2_sel``,
+               ``dispatch_valid``, ``dispatch_entry``, ``dispatch_op``, ``dispatch_imm``,
+               ``dispatch_src1_tag``, ``dispatch_src2_tag``, ``dispatch_dst_tag`` and
+               ``dispatch_rob``, each from its lowest bit.
+west    M4     ``load_data`` bit *b* of both load ports in slice *b*, port 0 at a third of the        142
+               band's height and port 1 at two thirds. Above the slices, south to north,
+               ``load_valid[0]``, ``load_tag`` of port 0, ``load_valid[1]`` and ``load_tag`` of
+               port 1.
+east    M4     ``result_data`` bit *b* of every lane in slice *b*, lane 0 lowest, evenly spaced.      405
+               Above the slices, lane by lane from lane 0, ``result_valid``, ``result_write``,
+               ``result_taken``, ``result_tag`` and ``result_rob``.
+south   M5     West to east: ``clk`` 2.65 um from the corner, ``rst_n``, ``scan_en``, then            120
+               ``scan_in[k]`` and ``scan_out[k]`` for *k* = 0 to 16, ``presetn``, ``pclk``, and
+               the APB pins ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+               ``apb_pwdata``, ``apb_prdata``, ``apb_pready`` and ``apb_pslverr``.
+======  =====  =====================================================================================  =====
+
+Every bus runs from its lowest bit, westward first on the north and south edges and southward first on the west and
+east edges. Fields of lane *k* are ``f[w*k +: w]``, as in the interface document.
+
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are the block's own M9 straps, nine of each, 1.6 um wide and running north to south from
+y = 2.151 to 123.669 um. They repeat every 21.6 um.
+
+======  ==========================  ======  =========  ===========
+Rail    West edge of strap *k*      Straps  Width      Layer
+======  ==========================  ======  =========  ===========
+VDD     6.96 + 21.6 *k* um          9       1.6 um     M9
+VSS     4.36 + 21.6 *k* um          9       1.6 um     M9
+======  ==========================  ======  =========  ===========
+
+Below M9 the block has its own grid down to the cells and macros (the specification's power grid table). The top
+connects to the pin shapes and to nothing else, because M9 is obstructed between them. It can lay its own M9 straps
+exactly over the block's and carry them on beyond the outline, or drop vias from the Pad layer onto them. The block's
+IR drop was analysed with ideal supplies on these nine shapes per rail, so the drop of the top's grid at the shapes
+adds to the block's own (Power below).
+
+
+Clocks
+------
+
+``clk`` enters on the south edge 2.65 um from the south-west corner, the corner farthest from the payload macros and
+the east result flops. The core's clock spine must reach that pin, and the tree inside the block takes the clock
+from there to every register. ``pclk`` enters 11.1 um from the same corner, and the block does not balance it
+against ``clk``.
+
+Insertion delay from the ``clk`` pin to the registers, in ps:
+
+===================================================  =====  =====  ============================================
+Figure                                               SS     FF     Run
+===================================================  =====  =====  ============================================
+Liberty model, least clock tree path                 258.8  155.2  hand-off views, rising edge, no input slew
+Liberty model, greatest clock tree path              299.6  178.5  same
+mean arrival at the registers                        288.5  171.2  the flow's final report, clock port driven by
+                                                                   a BUFx2_ASAP7_75t_L
+latest arrival (insertion)                           322.5  191.4  same
+skew                                                 28.6   17.2   same
+===================================================  =====  =====  ============================================
+
+The port budgets count from the mean arrival at the registers, not from the pin. A top register that talks to the
+block should therefore see its clock edge when the block's registers see theirs on average, which is the time the
+edge reaches the ``clk`` pin plus the block's mean insertion. The top's spine balances the ``clk`` pin as a sink with
+that insertion, 288.5 ps at SS and 171.2 ps at FF behind a BUFx2 and somewhat less behind a stronger driver. The
+Liberty models hold the same latency inside their arcs.
+For ``pclk`` the flow's report gives a mean of 129.7 ps at SS and 73.5 ps at FF, with at most 140.9 and 79.3 ps.
+
+
+Port budgets
+------------
+
+Each interface has a share of its own clock's period outside the block, counted from the mean arrival. Inputs have
+a least input delay of 0 and outputs a least output delay of 0, so every port is held for hold too. The shares are
+the specification's for the functional mode, and the scan ports and the shift mode take the ones that the sign-off
+configuration gives.
+
+================================  =========  =========  ==========================  ==========================
+Interface                         Direction  Clock      Functional mode             Shift mode (5.0 ns)
+================================  =========  =========  ==========================  ==========================
+``issue_*``                       in         ``clk``    40%, 340.4 ps               40%, 2,000 ps
+``dispatch_*``                    in         ``clk``    50%, 425.5 ps               50%, 2,500 ps
+``load_*``                        in         ``clk``    55%, 468.1 ps               55%, 2,750 ps
+``result_*``                      out        ``clk``    50%, 425.5 ps               50%, 2,500 ps
+``apb_*``                         in, out    ``pclk``   40%, 1,600 ps               40%, 2,000 ps
+``scan_in``, ``scan_out`` 0-15    in, out    ``clk``    50%, 425.5 ps               50%, 2,500 ps
+``scan_in``, ``scan_out`` 16      in, out    ``pclk``   50%, 2,000 ps               50%, 2,500 ps
+``rst_n``, ``presetn``            in         none       851 ps, no hold check       5,000 ps, no hold check
+================================  =========  =========  ==========================  ==========================
+
+Outputs are timed into 5 fF, and inputs from a BUFx2_ASAP7_75t_L in the sign-off constraints. The hand-off
+constraints leave the driving cells out, so the top's own drivers count instead.
+
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins, and each enters a two-flop synchronizer in every domain
+that it resets. Every other flop resets synchronously. Each reset must stay low for at least two cycles of its own
+clock, and after power-up both are applied before the block is used.
+
+===========  ===========================  =============  =========================================================
+Pin          Synchronizer                 Into           Resets
+===========  ===========================  =============  =========================================================
+``rst_n``    ``u_core_reset_sync``        ``clk``        the lanes, the load ports, the result ports and the
+                                                         counters
+``presetn``  ``u_apb_reset_sync``         ``pclk``       the APB block
+``presetn``  ``u_handshake_reset_sync``   ``clk``        the core side of the counter handshake
+===========  ===========================  =============  =========================================================
+
+The interface document gives the first accepting cycle after each reset and what each reset alone does. The
+constraints bound the path from each reset pin to its synchronizers' first stages by one ``clk`` period (one shift
+period in shift mode) and check no hold on it.
+
+
+Scan
+----
+
+The block has 17 scan chains, which shift at 200 MHz (5.0 ns) on both clocks with ``scan_en`` high. Chains 0 to 15
+shift on ``clk`` and chain 16 on ``pclk``, so no chain crosses between the clocks and no lockup latch is needed at
+the block's boundary. The scan flops have an inverted output only, so the data inverts at every flop.
+
+============  ============  ===========  =============================================
+Chains        Clock         Flops        Lengths
+============  ============  ===========  =============================================
+0 to 15       ``clk``       9,227        576 or 577 each
+16            ``pclk``      175          175
+============  ============  ===========  =============================================
+
+``scan_en`` is not registered. It reaches the 9,534 scan enables and clock-gate test enables through 547 buffers in
+four levels, with at most 19 loads on one net (the floorplan check on the final layout). Both modes hold it constant,
+so the top sets it before the shift starts and no path from it is timed. In shift mode every clock gate is open. The
+payload contents are lost in scan test. The scan shift simulation passed through all 17 chains on the layout of the
+first sign-off run.
+
+
+Power
+-----
+
+The workload run of the testbench (``+test=workload``) draws 95.8 mW at TT in the functional mode, in the first
+sign-off run (flow of 0e35c72). The ten payload macros count for what their Liberty and the sign-off configuration's
+2.0 mW each give, so the total is an estimate.
+
+The specification gives the block 3% of static IR drop per rail, measured with ideal supplies at its M9 pins. The
+top's grid drops further before those pins, and that drop adds to the block's, so the core budgets for the sum.
+
+=====================================  =========  =========  ===================================================
+Figure                                 VDD        VSS        Run
+=====================================  =========  =========  ===================================================
+static IR drop of the block            3.86%      2.96%      first sign-off run, before the grid change, with
+                                                             ideal supplies at the M9 pins
+=====================================  =========  =========  ===================================================
+
+The worst point on VDD, 27 mV, lies at a payload macro of lane 2, and VDD is over the 3% limit. A denser grid over
+the macro row is being built, and this row will be updated from its sign-off run.
+
+
+Payload macros
+--------------
+
+Each lane has two ``fakeregfile_32x46`` macros of the kit. Their Liberty view is typical only, and both corners read
+it with 10% derates either way, so every timing figure on a path through a macro is an estimate. The kit draws them
+as an abstract only, so the GDS holds an empty cell ``fakeregfile_32x46`` in their place, which a real memory must
+replace before tape-out. Their power is the 2.0 mW per macro that the specification assumes, so the power and IR
+figures are estimates too.
+
+
+Slice placement script
+----------------------
+
+``flow/slices.tcl`` places the datapath flops of the register file, the bypass operands, the lanes and the load and
+result ports in 64 bit-slice bands, in bit order, and fixes them. The flow runs it before global placement
+(``PRE_GLOBAL_PLACE_TCL``). It sources ``flow/layout_plan.tcl``, which holds the plan that the layout scripts and
+checks share. It needs:
+
+* a database with the block's floorplan, that is the core area, the rows, the ten macros placed and the tap cells
+  fixed, with or without a first placement of the other cells,
+* the flops under the names that synthesis gives the RTL's registers, such as
+  ``u_regfile.g_entry[33].value[55]$_DFF_P_``, which ``layout_plan.tcl`` matches after it drops the escapes and the
+  cell suffix. Each column may hold each of bits 0 to 63 at most once, and a group with no flop stops the script.
+
+It reports the width of each column group and the number of flops fixed. In a plain OpenROAD session started from
+the checkout, it runs on the floorplan's DEF like this::
+
+    read_lef $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
+    read_lef $PLATFORM_DIR/lef/asap7sc7p5t_28_R_1x_220121a.lef
+    read_lef $PLATFORM_DIR/lef/asap7sc7p5t_28_L_1x_220121a.lef
+    read_lef $PLATFORM_DIR/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+    read_lef $PLATFORM_DIR/lef/fakeregfile_32x46.lef
+    read_def build/iex/floorplan/iex_floorplan.def
+    source flow/slices.tcl
+
+``make check-views-slices`` does the same with ``scripts/views/place_slices.tcl``, writes the result as DEF and
+checks it with the slice band check. On the floorplan of ``build/iex`` it fixed 6,464 flops with no bit absent, in
+64 bands of five rows (1.35 um) from y = 16.20 to 102.60 um, in 44 s on one thread. Every one of the 6,464 flops
+got the place and orientation that it has in the flow's placement of the same floorplan.
+
+
+Hand-off views
+--------------
+
+``make views`` writes the views under ``build/iex/views`` from the final layout. The Liberty models and the
+abstract are written in one session a corner, from constraints without the driving cells, and hold the functional
+mode only. ``make check-views`` reads each view back on its own and fails on a view that is missing, empty or does
+not load. The bad inputs of ``tests/cases/views`` show that each check fails (``make check-views-cases``).
+
+=======================  ===================  =============================================================
+View                     File                 Read back with, and checked against
+=======================  ===================  =============================================================
+abstract                 ``iex.lef``          OpenROAD: size equal to the final DEF's die, every port of the
+                                              netlist a pin on its edge and layer of the pin plan, load and
+                                              result data in bit order, ``clk`` within 10 um of the corner,
+                                              supplies on M9 only, obstructions on M1 to M7
+layout                   ``iex.gds``          KLayout: one top cell ``iex`` with the die's extent, no empty
+                                              cell but the payload macro
+netlist and parasitics   ``iex.v``,           OpenSTA, with the kit's Liberty of the same corner: every
+                         ``iex_slow.spef``,   endpoint and register clock pin timed, every driver with a load
+                         ``iex_fast.spef``    annotated, worst setup and hold slack of each mode at SS and FF,
+                                              none negative
+constraints              ``iex_func.sdc``,    read with the netlist above
+                         ``iex_shift.sdc``
+Liberty models           ``iex_slow.lib``,    OpenSTA: setup and hold arcs at every data input from its
+                         ``iex_fast.lib``     clock, clock-to-output arcs at every output, period and
+                                              clock tree arcs at both clocks, and ten named ports timed
+                                              through the model against the netlist with its parasitics,
+                                              within 5 ps
+=======================  ===================  =============================================================
+
+The resets have setup arcs only, because the constraints check no hold on them, and ``scan_en`` has none, because
+the functional mode holds it low.
+
+Read-back results
+~~~~~~~~~~~~~~~~~
+
+We ran ``make check-views`` on the views of ``build/iex`` with four threads, and every check passed in 8.3 minutes.
+``make check-views-cases`` passed all 24 bad inputs in 5.5 minutes. The abstract's size is the die's, all 1,107
+ports are pins on their edges (440 north, 142 west, 405 east, 120 south), ``clk`` is 2.65 um from the corner, each
+rail has nine M9 shapes and M1 to M9 are obstructed. The GDS has the one top cell ``iex`` with the die's extent and
+no empty cell but ``fakeregfile_32x46``. The netlist has 130 drivers without parasitics, all on outputs that drive
+nothing (unused macro read data and adder carries). Each Liberty model has setup and hold arcs at 646 inputs and
+clock-to-output arcs at all 456 outputs.
+
+Worst slack of the netlist with its parasitics and each mode's hand-off constraints, in ps, beside sign-off's slack
+check on the same layout (``signoff run signoff/iex.toml --only slack``, at 5601285) and the flow's final report:
+
+=====  ======  =====  =========  ========  ===========  ====================================================
+Mode   Corner  Check  Read-back  Sign-off  Flow report  Read-back's worst endpoint
+=====  ======  =====  =========  ========  ===========  ====================================================
+func   SS      setup  +22.2      +34.5     +22.0        ``g_lane[2].u_lane.rr_operand2[40]``
+func   SS      hold   +9.8       +27.6     +26.7        ``u_regfile.g_entry[42].value[16]/SI``
+func   FF      setup  +202.6     +198.7    +197.2       ``u_load.g_port[0].u_gate.u_icg/ENA``
+func   FF      hold   +4.2       +9.6      +10.1        ``u_regfile.g_entry[44].value[1]/SI``
+shift  SS      setup  +1,935.0   +1,925.6  not run      ``u_load.g_port[0].u_gate.u_icg/ENA``
+shift  SS      hold   +5.6       +27.6     not run      ``u_regfile.g_entry[42].value[16]/SI``
+shift  FF      setup  +2,069.5   +2,065.7  not run      ``u_load.g_port[0].u_gate.u_icg/ENA``
+shift  FF      hold   +4.8       +9.6      not run      ``u_regfile.g_entry[44].value[1]/SI``
+=====  ======  =====  =========  ========  ===========  ====================================================
+
+Register to register, the read-back equals the flow's own timing. The views' parasitics are the flow's extraction,
+one file for both corners, and sign-off extracts afresh. With sign-off's SS parasitics in their place, the same
+netlist and constraints give +34.5 ps of setup, exactly sign-off's figure, so the 12.3 ps at SS are the extraction's.
+The register path that sets sign-off's SS hold (into ``g_lane[1].u_lane.ex1_shift_operand[19]``) reads +26.7 ps in
+the read-back against sign-off's +27.6.
+
+The worst holds of the read-back are on port paths, from ``scan_in[5]`` and ``scan_in[2]`` into the first flops of
+their chains, and they are lower than sign-off's for two reasons. The hand-off constraints have no driving cells, so
+an input reaches its first register sooner than behind the BUFx2 that the sign-off constraints put at every input.
+And each hand-off file counts its budgets from one reference register per clock, chosen at one corner, where
+sign-off chooses the register at each corner. The functional file is written last in the FF session, so at SS its
+``clk`` reference is not the register nearest the SS mean. With sign-off's own SS constraints on the views' netlist
+and parasitics, the worst SS hold moves back to the register path above. The top times these ports with its own
+drivers and against its own clock, so it reads neither figure.
+
+The named ports, timed alone from or to their clock's edge at the block's pin, in the model and in the netlist with
+its parasitics, in ps. The model takes the 5% cell-delay derate that the top applies to every cell. Its
+clock-to-output arcs carry no derate of their own, while its setup and hold arcs already hold the block's, so a top
+that times the model without its 5% reads every clock-to-output 5% short (450.5 against 473.0 ps at
+``result_data[0]`` at SS).
+
+=======================  ===================  ========  ========  ========  ========
+Port                     Figure               SS model  SS block  FF model  FF block
+=======================  ===================  ========  ========  ========  ========
+``issue_valid[0]``       setup                -78.5     -78.5     -63.8     -63.7
+``issue_valid[0]``       hold                 184.2     184.3     126.3     126.3
+``issue_src1_sel[19]``   setup                -94.5     -94.6     -80.3     -80.3
+``issue_src1_sel[19]``   hold                 179.8     179.8     127.5     127.5
+``dispatch_imm[31]``     setup                -86.1     -86.1     -73.4     -73.4
+``dispatch_imm[31]``     hold                 167.7     167.7     121.7     121.7
+``load_data[0]``         setup                -106.8    -106.9    -84.1     -84.1
+``load_data[0]``         hold                 187.2     187.2     129.0     128.9
+``load_data[127]``       setup                -96.9     -96.9     -78.9     -78.9
+``load_data[127]``       hold                 176.8     176.8     125.8     125.7
+``result_data[0]``       clock to output max  473.1     473.0     261.4     261.3
+``result_data[0]``       clock to output min  401.3     401.4     227.7     227.9
+``result_data[319]``     clock to output max  464.2     464.2     254.6     254.5
+``result_data[319]``     clock to output min  391.4     391.6     221.6     221.7
+``result_valid[4]``      clock to output max  543.1     542.9     288.8     288.8
+``result_valid[4]``      clock to output min  455.2     455.5     250.7     250.8
+``apb_pwdata[0]``        setup                9.7       9.6       -5.3      -5.3
+``apb_pwdata[0]``        hold                 46.2      46.2      35.9      35.9
+``apb_prdata[31]``       clock to output max  398.0     397.8     196.2     196.1
+``apb_prdata[31]``       clock to output min  315.6     315.6     167.3     167.3
+=======================  ===================  ========  ========  ========  ========
+
+Every figure agrees within 0.3 ps, against the check's limit of 5 ps. The arcs count from the ``clk`` pin, and the
+negative setup and long hold of the inputs are the clock's insertion inside the block, which the port budgets take
+up by counting from the mean arrival.
+
+Shift mode needs one step that the top must repeat. The kit's clock gate has an arc without a condition for the
+rising clock and arcs with conditions on its SE and ENA pins for the falling one. With ``scan_en`` held at 1, OpenSTA
+keeps only the conditioned arcs, so every register behind a clock gate loses its rising clock and goes untimed
+(13,053 endpoints here). The read-back therefore moves the constant from the ``scan_en`` port to the scan flops' own
+SE pins, which times the gates as open. A top that times the block's netlist in shift mode needs the same.
+
+
+What was not checked
+--------------------
+
+* No top was built with the views. The abstract and the GDS were read in R0 only, and whether a top's router reaches
+  the M9 pins inside the M9 obstruction, and a merged top's DRC and LVS, were not tried.
+* The Liberty models hold the functional mode only, so scan shift at the top can be timed only with the netlist, its
+  parasitics and ``iex_shift.sdc``. They carry no power data, and their ``area`` (13,745 um2) is the cells' area,
+  not the outline's.
+* Of the model's arcs only the ten named ports were compared in value, at SS and FF. The other ports were checked
+  for the presence of their arcs. The minimum period (829.0 ps at SS) and pulse width arcs were not compared. The
+  minimum period is the period less the worst setup slack, so it already holds the 25 ps setup uncertainty.
+* The reset pins carry no input delay, so OpenSTA does not time the one-period bound from ``rst_n`` and ``presetn``
+  to their synchronizers' first stages in either mode, and the read-back lets those three endpoints pass untimed.
+* The parasitics are one extraction, used at both corners. Sign-off's own extraction gives 12.3 ps more setup at SS.
+* The read-back did not simulate the netlist or prove it equal to the RTL. Scan shift through all 17 chains, the
+  four-state reset check and the clock checks passed on the first sign-off run's layout, a later layout than this
+  one, and the power and IR figures come from that run as well.
+* Every path through a payload macro rests on its typical-only view, so those slacks and arcs are estimates.
