@@ -144,19 +144,24 @@ $(BUILD)/final/iex_final.gds: $(STAMP_DIR)/gds.sha
 	$(FLOW_MAKE) do-gds
 	cp $(FLOW_RESULTS)/6_final.gds $@
 
-# Hand-off views: abstract LEF, Liberty at SS and FF, netlist, parasitics and constraints
-views: $(VIEW_DIR)/iex.lef
+# Hand-off views: abstract LEF, Liberty at SS and FF, netlist, parasitics and constraints.
+# The views count as made only once every session has ended, so a failed session leaves no
+# set that make would take as complete.
+views: $(VIEW_DIR)/complete
 
-$(VIEW_DIR)/iex.lef: $(STAMP_DIR)/views.sha
+$(VIEW_DIR)/complete: $(STAMP_DIR)/views.sha
+	rm -rf $(VIEW_DIR)
 	mkdir -p $(VIEW_DIR)
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEW_DIR)/iex_func_model.sdc
 	grep -v '^set_driving_cell' $(SHIFT_SDC) > $(VIEW_DIR)/iex_shift_model.sdc
 	$(call LAYOUT_RUN,flow/views.tcl) VIEW_CORNER=slow VIEW_MODE=func VIEW_DIR=$(CURDIR)/$(VIEW_DIR)
 	$(call LAYOUT_RUN,flow/views.tcl) VIEW_CORNER=fast VIEW_MODE=func VIEW_DIR=$(CURDIR)/$(VIEW_DIR)
 	$(call LAYOUT_RUN,flow/views.tcl) VIEW_CORNER=slow VIEW_MODE=shift VIEW_DIR=$(CURDIR)/$(VIEW_DIR)
+	$(call LAYOUT_RUN,flow/views.tcl) VIEW_CORNER=fast VIEW_MODE=shift VIEW_DIR=$(CURDIR)/$(VIEW_DIR)
 	cp $(BUILD)/final/iex_final.gds $(VIEW_DIR)/iex.gds
 	cp $(BUILD)/final/iex_final.v $(VIEW_DIR)/iex.v
 	ls -l $(VIEW_DIR)
+	touch $@
 
 # Early sign-off on the placed layout
 early: $(BUILD)/place/iex_place.def
@@ -214,6 +219,7 @@ signoff: views
 	$(SIGNOFF_RUN) --record --out build/signoff/iex
 	$(MAKE) check-layout
 	$(MAKE) checks
+	$(MAKE) check-views
 
 clean:
 	rm -rf $(BUILD)

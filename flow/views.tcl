@@ -21,10 +21,12 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 # Constraints without the driving cells
 # The driving cell of the clock port would be counted into every arc of the model, and the
 # top's own drivers take its place.
+# The port budgets count from the register nearest the tree's mean arrival, which the
+# constraints find at the corner that is loaded, so each corner gets its own SDC.
 set ::clock_tree_built 1
 read_sdc $views/iex_${mode}_model.sdc
 set_propagated_clock [all_clocks]
-write_sdc $views/iex_${mode}.sdc
+write_sdc $views/iex_${mode}_${corner}.sdc
 
 if {$mode eq "func"} {
   # The model holds the tree's own latency, not the source's
