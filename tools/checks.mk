@@ -250,7 +250,7 @@ check-views:
 	  for mode in func shift; do \
 	    if [ $$mode = func ]; then ports=$(VIEW_CHECKS)/block_ports_$$corner.txt; else ports=; fi; \
 	    $(call view_check,netlist_$${mode}_$$corner,$(VIEW_ENV) VIEW_SPEF=$(VIEW_DIR)/iex_$$corner.spef \
-	      VIEW_SDC=$(VIEW_DIR)/iex_$$mode.sdc VIEW_MODE=$$mode VIEW_CORNER=$$corner LIBERTY="$$libs" \
+	      VIEW_SDC=$(VIEW_DIR)/iex_$${mode}_$$corner.sdc VIEW_MODE=$$mode VIEW_CORNER=$$corner LIBERTY="$$libs" \
 	      BLOCK_PORTS=$$ports $(VIEW_STA) scripts/views/check_netlist.tcl); \
 	  done; \
 	  $(call view_check,liberty_$$corner,$(VIEW_ENV) VIEW_LIBERTY=$(VIEW_DIR)/iex_$$corner.lib \
