@@ -129,9 +129,12 @@ foreach members $chains {
 puts "Scan chains: [llength $chains], lengths $lengths"
 
 # scan_en tree: the buffers and inverter pairs that placement put on the net give
-# way to a tree built from the scan flops' locations, at most 24 sinks a leaf and
-# 16 above. Its buffers are kept from later repairs, which see scan_en held at 0
-# by the functional constraints and would take them out.
+# way to a tree built from the scan flops' locations, at most 24 sinks a leaf, 16
+# a buffer above the leaves and 4 further up, to one root buffer on the port. The
+# small fanout of the upper levels keeps each of their nets to a part of the core,
+# since a net across half of it on the lower layers missed the slew limit even
+# behind the strongest buffer. Its buffers are kept from later repairs, which see
+# scan_en held at 0 by the functional constraints and would take them out.
 set port_net [[$block findBTerm scan_en] getNet]
 set sinks {}
 set old_buffers {}
@@ -199,7 +202,7 @@ set limit 24
 set level 0
 set buffers 0
 set tree {}
-while {[llength $sinks] > 16} {
+while {[llength $sinks] > 1} {
   set next {}
   foreach cluster [split_points $sinks $limit] {
     set name "scan_enable_tree_${level}_[llength $next]"
@@ -223,7 +226,7 @@ while {[llength $sinks] > 16} {
     incr buffers
   }
   set sinks $next
-  set limit 16
+  set limit [expr {$level == 0 ? 16 : 4}]
   incr level
 }
 foreach point $sinks {
