@@ -7,10 +7,11 @@ processor places it 96 times. The block is closed flat, as one level, in ASAP7 a
 and how the block is built is in the Chinle-IEX specification. These notes give what the core needs to place, supply,
 clock, time and test the block, and say how we checked each hand-off view.
 
-The figures come from the layout in ``build/iex``, read back at commit 5601285 with the checks of commit 13cbc48.
-That layout was made by the flow of d163053 (the third routed run of the routing record), before the change of the
-M5 strap pitch in 0e35c72. A new power grid is being built, so each figure names its run, and the read-back of the
-views (``make check-views``, Hand-off views below) is repeated on every new layout.
+The figures come from the release layout, which the flow built from a clean checkout of commit b0bb1e6. Most of
+them come from the read-back of the release views, which is ``make check-views`` on that layout's hand-off views at
+the same commit (Hand-off views below). The whole sign-off run on the release layout, the release run, had not ended
+when these notes were written, so the power and IR figures come from an earlier layout. Every figure names its run,
+and the read-back is repeated on every new layout.
 
 
 Outline
@@ -61,21 +62,22 @@ east edges. Fields of lane *k* are ``f[w*k +: w]``, as in the interface document
 Supplies
 --------
 
-``VDD`` and ``VSS`` are the block's own M9 straps, nine of each, 1.6 um wide and running north to south from
-y = 2.151 to 123.669 um. They repeat every 21.6 um.
+``VDD`` and ``VSS`` are the block's own M9 straps, 17 of each, 1.6 um wide and running north to south from
+y = 2.151 to 123.669 um. They repeat every 10.8 um, with each ``VSS`` strap 2.6 um west of a ``VDD`` strap.
 
 ======  ==========================  ======  =========  ===========
 Rail    West edge of strap *k*      Straps  Width      Layer
 ======  ==========================  ======  =========  ===========
-VDD     6.96 + 21.6 *k* um          9       1.6 um     M9
-VSS     4.36 + 21.6 *k* um          9       1.6 um     M9
+VDD     4.46 + 10.8 *k* um          17      1.6 um     M9
+VSS     1.86 + 10.8 *k* um          17      1.6 um     M9
 ======  ==========================  ======  =========  ===========
 
-Below M9 the block has its own grid down to the cells and macros (the specification's power grid table). The top
-connects to the pin shapes and to nothing else, because M9 is obstructed between them. It can lay its own M9 straps
-exactly over the block's and carry them on beyond the outline, or drop vias from the Pad layer onto them. The block's
-IR drop was analysed with ideal supplies on these nine shapes per rail, so the drop of the top's grid at the shapes
-adds to the block's own (Power below).
+Below M9 the block has its own grid down to the cells. A pair of M8 straps runs east to west every 5.4 um, M7 every
+10.8 um, M6 every 5.4 um and M5 every 2.7 um. Each payload macro has M5, M6 and M7 straps of its own (pitches 0.96,
+2.7 and 5.4 um), whose M7 joins the core's M8. The top connects to the pin shapes and to nothing else, because M9 is
+obstructed between them. It can lay its own M9 straps exactly over the block's and carry them on beyond the outline,
+or drop vias from the Pad layer onto them. The block's IR drop was analysed with ideal supplies on these 17 shapes
+per rail, so the drop of the top's grid at the shapes adds to the block's own (Power below).
 
 
 Clocks
@@ -91,20 +93,21 @@ Insertion delay from the ``clk`` pin to the registers, in ps:
 ===================================================  =====  =====  ============================================
 Figure                                               SS     FF     Run
 ===================================================  =====  =====  ============================================
-Liberty model, least clock tree path                 258.8  155.2  hand-off views, rising edge, no input slew
-Liberty model, greatest clock tree path              299.6  178.5  same
-mean arrival at the registers                        288.5  171.2  the flow's final report, clock port driven by
-                                                                   a BUFx2_ASAP7_75t_L
-latest arrival (insertion)                           322.5  191.4  same
-skew                                                 28.6   17.2   same
+Liberty model, least clock tree path                 257.0  156.5  release views, rising edge, no input slew
+Liberty model, greatest clock tree path              296.1  178.6  same
+mean arrival at the registers                        283.6  169.8  the flow's final report of the release
+                                                                   layout, clock port driven by a
+                                                                   BUFx2_ASAP7_75t_L
+latest arrival (insertion)                           318.9  191.5  same
+skew                                                 28.1   16.8   same
 ===================================================  =====  =====  ============================================
 
 The port budgets count from the mean arrival at the registers, not from the pin. A top register that talks to the
 block should therefore see its clock edge when the block's registers see theirs on average, which is the time the
 edge reaches the ``clk`` pin plus the block's mean insertion. The top's spine balances the ``clk`` pin as a sink with
-that insertion, 288.5 ps at SS and 171.2 ps at FF behind a BUFx2 and somewhat less behind a stronger driver. The
+that insertion, 283.6 ps at SS and 169.8 ps at FF behind a BUFx2 and somewhat less behind a stronger driver. The
 Liberty models hold the same latency inside their arcs.
-For ``pclk`` the flow's report gives a mean of 129.7 ps at SS and 73.5 ps at FF, with at most 140.9 and 79.3 ps.
+For ``pclk`` the same report gives a mean of 123.0 ps at SS and 74.2 ps at FF, with at most 133.3 and 80.9 ps.
 
 
 Port budgets
@@ -167,32 +170,39 @@ Chains        Clock         Flops        Lengths
 16            ``pclk``      175          175
 ============  ============  ===========  =============================================
 
-``scan_en`` is not registered. It reaches the 9,534 scan enables and clock-gate test enables through 547 buffers in
-four levels, with at most 19 loads on one net (the floorplan check on the final layout). Both modes hold it constant,
-so the top sets it before the shift starts and no path from it is timed. In shift mode every clock gate is open. The
-payload contents are lost in scan test. The scan shift simulation passed through all 17 chains on the layout of the
-first sign-off run.
+Each ``scan_in`` and ``scan_out`` pin has a BUFx2 of its own inside the block, so no pin meets a scan flop directly.
+``scan_en`` is not registered. It reaches the 9,534 scan enables and clock-gate test enables through a tree of 555
+buffers in five levels, from one root buffer at the pin, with at most 4 loads a buffer above its second level and at
+most 19 loads on any net (the floorplan check on the release layout). Both modes hold it constant, so the top sets it
+before the shift starts and no path from it is timed. In shift mode every clock gate is open. The payload contents
+are lost in scan test.
+
+Repair put a clock inverter (CKINVDCx20) and an inverter after it on the scan path from ``u_load.g_port[0].data_q[35]``
+to ``data_q[36]`` in chain 9. The floorplan check as committed takes no clock inverter as part of a chain, so it stops
+chain 9 there and fails. With that cell taken as an inverter, the same check traced all 17 chains at the lengths
+above. The scan shift simulation was not run on the release layout.
 
 
 Power
 -----
 
-The workload run of the testbench (``+test=workload``) draws 95.8 mW at TT in the functional mode, in the first
-sign-off run (flow of 0e35c72). The ten payload macros count for what their Liberty and the sign-off configuration's
-2.0 mW each give, so the total is an estimate.
+The workload run of the testbench (``+test=workload``) draws 95.9 mW at TT in the functional mode, in sign-off's
+power check on the evaluation layout of the committed grid (the run record Static IR drop at the payload macros,
+section Fix). The ten payload macros count for what their Liberty and the sign-off configuration's 2.0 mW each give,
+so the total is an estimate.
 
 The specification gives the block 3% of static IR drop per rail, measured with ideal supplies at its M9 pins. The
 top's grid drops further before those pins, and that drop adds to the block's, so the core budgets for the sum.
 
-=====================================  =========  =========  ===================================================
-Figure                                 VDD        VSS        Run
-=====================================  =========  =========  ===================================================
-static IR drop of the block            3.86%      2.96%      first sign-off run, before the grid change, with
-                                                             ideal supplies at the M9 pins
-=====================================  =========  =========  ===================================================
+=====================================  ==========  ==========  =================================================
+Figure                                 VDD         VSS         Run
+=====================================  ==========  ==========  =================================================
+static IR drop of the block            1.08%,      1.32%,      evaluation layout of the committed grid, with
+                                       7.6 mV      9.3 mV      ideal supplies at the M9 pins
+=====================================  ==========  ==========  =================================================
 
-The worst point on VDD, 27 mV, lies at a payload macro of lane 2, and VDD is over the 3% limit. A denser grid over
-the macro row is being built, and this row will be updated from its sign-off run.
+Both rails are within the limit, and the worst point on VDD lies at the payload macro ``u_ram_low`` of lane 0. The
+evaluation layout came before the scan pin buffers and the present ``scan_en`` tree, which the release layout has.
 
 
 Payload macros
@@ -231,40 +241,47 @@ the checkout, it runs on the floorplan's DEF like this::
     source flow/slices.tcl
 
 ``make check-views-slices`` does the same with ``scripts/views/place_slices.tcl``, writes the result as DEF and
-checks it with the slice band check. On the floorplan of ``build/iex`` it fixed 6,464 flops with no bit absent, in
-64 bands of five rows (1.35 um) from y = 16.20 to 102.60 um, in 44 s on one thread. Every one of the 6,464 flops
-got the place and orientation that it has in the flow's placement of the same floorplan.
+checks it with the slice band check. In the read-back of the release views it fixed 6,464 flops on the release
+floorplan with no bit absent, in 64 bands of five rows (1.35 um) from y = 16.20 to 102.60 um, and both sessions took
+38 s at four threads. Every one of the 6,464 flops got the place and orientation that it has in the release layout's
+placement.
 
 
 Hand-off views
 --------------
 
-``make views`` writes the views under ``build/iex/views`` from the final layout. The Liberty models and the
-abstract are written in one session a corner, from constraints without the driving cells, and hold the functional
-mode only. ``make check-views`` reads each view back on its own and fails on a view that is missing, empty or does
-not load. The bad inputs of ``tests/cases/views`` show that each check fails (``make check-views-cases``).
+``make views`` writes the views under ``build/iex/views`` from the final layout, in one session for each mode and
+corner. Each session reads its mode's constraints without the driving cells and writes them back for its own corner,
+with the port budgets counted from the register nearest that corner's mean arrival. The two functional sessions also
+write the Liberty model of their corner, so the models hold the functional mode only, and the slow one writes the
+abstract. These four constraint files are the ones for the top. ``iex_func_model.sdc`` and ``iex_shift_model.sdc`` in
+the same folder are only their sources, and they load only beside the sign-off command's SDC helper.
+``make check-views`` reads each view back on its own and fails on a view that is missing, empty or does not load.
+The bad inputs of ``tests/cases/views`` show that each check fails (``make check-views-cases``).
 
-=======================  ===================  =============================================================
-View                     File                 Read back with, and checked against
-=======================  ===================  =============================================================
-abstract                 ``iex.lef``          OpenROAD: size equal to the final DEF's die, every port of the
-                                              netlist a pin on its edge and layer of the pin plan, load and
-                                              result data in bit order, ``clk`` within 10 um of the corner,
-                                              supplies on M9 only, obstructions on M1 to M7
-layout                   ``iex.gds``          KLayout: one top cell ``iex`` with the die's extent, no empty
-                                              cell but the payload macro
-netlist and parasitics   ``iex.v``,           OpenSTA, with the kit's Liberty of the same corner: every
-                         ``iex_slow.spef``,   endpoint and register clock pin timed, every driver with a load
-                         ``iex_fast.spef``    annotated, worst setup and hold slack of each mode at SS and FF,
-                                              none negative
-constraints              ``iex_func.sdc``,    read with the netlist above
-                         ``iex_shift.sdc``
-Liberty models           ``iex_slow.lib``,    OpenSTA: setup and hold arcs at every data input from its
-                         ``iex_fast.lib``     clock, clock-to-output arcs at every output, period and
-                                              clock tree arcs at both clocks, and ten named ports timed
-                                              through the model against the netlist with its parasitics,
-                                              within 5 ps
-=======================  ===================  =============================================================
+=======================  ========================  =============================================================
+View                     File                      Read back with, and checked against
+=======================  ========================  =============================================================
+abstract                 ``iex.lef``               OpenROAD: size equal to the final DEF's die, every port of the
+                                                   netlist a pin on its edge and layer of the pin plan, load and
+                                                   result data in bit order, ``clk`` within 10 um of the corner,
+                                                   supplies on M9 only, obstructions on M1 to M7
+layout                   ``iex.gds``               KLayout: one top cell ``iex`` with the die's extent, no empty
+                                                   cell but the payload macro
+netlist and parasitics   ``iex.v``,                OpenSTA, with the kit's Liberty of the same corner: every
+                         ``iex_slow.spef``,        endpoint and register clock pin timed, every driver with a load
+                         ``iex_fast.spef``         annotated, worst setup and hold slack of each mode at SS and FF,
+                                                   none negative
+constraints              ``iex_func_slow.sdc``,    read with the netlist above, each at its own corner
+                         ``iex_func_fast.sdc``,
+                         ``iex_shift_slow.sdc``,
+                         ``iex_shift_fast.sdc``
+Liberty models           ``iex_slow.lib``,         OpenSTA: setup and hold arcs at every data input from its
+                         ``iex_fast.lib``          clock, clock-to-output arcs at every output, period and
+                                                   clock tree arcs at both clocks, and ten named ports timed
+                                                   through the model against the netlist with its parasitics,
+                                                   within 5 ps
+=======================  ========================  =============================================================
 
 The resets have setup arcs only, because the constraints check no hold on them, and ``scan_en`` has none, because
 the functional mode holds it low.
@@ -272,85 +289,81 @@ the functional mode holds it low.
 Read-back results
 ~~~~~~~~~~~~~~~~~
 
-We ran ``make check-views`` on the views of ``build/iex`` with four threads, and every check passed in 8.3 minutes.
-``make check-views-cases`` passed all 24 bad inputs in 5.5 minutes. The abstract's size is the die's, all 1,107
+In the read-back of the release views, ``make check-views`` passed every check in 7.1 minutes at four threads, and
+``make check-views-cases`` passed all 24 bad inputs in 4.4 minutes. The abstract's size is the die's, all 1,107
 ports are pins on their edges (440 north, 142 west, 405 east, 120 south), ``clk`` is 2.65 um from the corner, each
-rail has nine M9 shapes and M1 to M9 are obstructed. The GDS has the one top cell ``iex`` with the die's extent and
+rail has 17 M9 shapes and M1 to M9 are obstructed. The GDS has the one top cell ``iex`` with the die's extent and
 no empty cell but ``fakeregfile_32x46``. The netlist has 130 drivers without parasitics, all on outputs that drive
-nothing (unused macro read data and adder carries). Each Liberty model has setup and hold arcs at 646 inputs and
-clock-to-output arcs at all 456 outputs.
+nothing. Each Liberty model has setup and hold arcs at 646 inputs and clock-to-output arcs at all 456 outputs.
 
-Worst slack of the netlist with its parasitics and each mode's hand-off constraints, in ps, beside sign-off's slack
-check on the same layout (``signoff run signoff/iex.toml --only slack``, at 5601285) and the flow's final report:
+Worst slack of the netlist with its parasitics and each mode's constraints at their own corner, in ps, in the
+read-back of the release views, beside the flow's final report of the release layout:
 
-=====  ======  =====  =========  ========  ===========  ====================================================
-Mode   Corner  Check  Read-back  Sign-off  Flow report  Read-back's worst endpoint
-=====  ======  =====  =========  ========  ===========  ====================================================
-func   SS      setup  +22.2      +34.5     +22.0        ``g_lane[2].u_lane.rr_operand2[40]``
-func   SS      hold   +9.8       +27.6     +26.7        ``u_regfile.g_entry[42].value[16]/SI``
-func   FF      setup  +202.6     +198.7    +197.2       ``u_load.g_port[0].u_gate.u_icg/ENA``
-func   FF      hold   +4.2       +9.6      +10.1        ``u_regfile.g_entry[44].value[1]/SI``
-shift  SS      setup  +1,935.0   +1,925.6  not run      ``u_load.g_port[0].u_gate.u_icg/ENA``
-shift  SS      hold   +5.6       +27.6     not run      ``u_regfile.g_entry[42].value[16]/SI``
-shift  FF      setup  +2,069.5   +2,065.7  not run      ``u_load.g_port[0].u_gate.u_icg/ENA``
-shift  FF      hold   +4.8       +9.6      not run      ``u_regfile.g_entry[44].value[1]/SI``
-=====  ======  =====  =========  ========  ===========  ====================================================
+=====  ======  =====  =========  ===========  ====================================================
+Mode   Corner  Check  Read-back  Flow report  Read-back's worst endpoint
+=====  ======  =====  =========  ===========  ====================================================
+func   SS      setup  +23.7      +22.4        ``g_lane[4].u_lane.rr_operand1[49]``
+func   SS      hold   +8.9       +25.9        ``u_apb.pwdata_q[19]``
+func   FF      setup  +188.2     +184.5       ``u_load.g_port[0].u_gate.u_icg/ENA``
+func   FF      hold   +2.9       +10.1        ``u_apb.pwdata_q[19]``
+shift  SS      setup  +1,897.5   +1,889.4     ``u_load.g_port[0].u_gate.u_icg/ENA``
+shift  SS      hold   +8.9       +25.9        ``u_apb.pwdata_q[19]``
+shift  FF      setup  +2,055.3   +2,051.5     ``u_load.g_port[0].u_gate.u_icg/ENA``
+shift  FF      hold   +2.9       +10.1        ``u_apb.pwdata_q[19]``
+=====  ======  =====  =========  ===========  ====================================================
 
-Register to register, the read-back equals the flow's own timing. The views' parasitics are the flow's extraction,
-one file for both corners, and sign-off extracts afresh. With sign-off's SS parasitics in their place, the same
-netlist and constraints give +34.5 ps of setup, exactly sign-off's figure, so the 12.3 ps at SS are the extraction's.
-The register path that sets sign-off's SS hold (into ``g_lane[1].u_lane.ex1_shift_operand[19]``) reads +26.7 ps in
-the read-back against sign-off's +27.6.
+Register to register, the read-back agrees with the flow's own timing. Its worst register paths have 23.7 ps of
+setup slack at SS into ``g_lane[4].u_lane.rr_operand1[49]`` (23.9 ps in the flow's report), and 25.8 ps and 10.1 ps
+of hold slack at SS and FF into ``g_lane[4].u_lane.rr_operand2[60]/SI`` (25.9 and 10.1 ps). The flow's worst setup
+at SS is on the path from ``load_valid[0]`` to the load port's clock gate, which the read-back times at +30.5 ps.
 
-The worst holds of the read-back are on port paths, from ``scan_in[5]`` and ``scan_in[2]`` into the first flops of
-their chains, and they are lower than sign-off's for two reasons. The hand-off constraints have no driving cells, so
-an input reaches its first register sooner than behind the BUFx2 that the sign-off constraints put at every input.
-And each hand-off file counts its budgets from one reference register per clock, chosen at one corner, where
-sign-off chooses the register at each corner. The functional file is written last in the FF session, so at SS its
-``clk`` reference is not the register nearest the SS mean. With sign-off's own SS constraints on the views' netlist
-and parasitics, the worst SS hold moves back to the register path above. The top times these ports with its own
-drivers and against its own clock, so it reads neither figure.
+The worst holds of the read-back are on port paths, from ``apb_pwdata[19]`` and the other ``apb_pwdata`` bits into
+their first registers, and they are lower than the flow's for two reasons. The hand-off constraints have no driving
+cells, so an input reaches its first register sooner than behind the BUFx2 that the flow's constraints put at every
+input. And the budgets count from one reference register per clock, the one nearest the mean at that corner, while
+``u_apb.pwdata_q[19]`` takes its clock later than that register. The top times these ports with its own drivers and
+against its own clock, so it reads neither figure.
 
-The named ports, timed alone from or to their clock's edge at the block's pin, in the model and in the netlist with
-its parasitics, in ps. The model takes the 5% cell-delay derate that the top applies to every cell. Its
-clock-to-output arcs carry no derate of their own, while its setup and hold arcs already hold the block's, so a top
-that times the model without its 5% reads every clock-to-output 5% short (450.5 against 473.0 ps at
+The named ports, timed alone from or to their clock's edge at the block's pin, in the model and in the netlist with its
+parasitics, in ps, in the read-back of the release views. The model takes the 5% cell-delay derate that the top applies
+to every cell. Its clock-to-output arcs carry no derate of their own, while its setup and hold arcs already hold the
+block's, so a top that times the model without its 5% reads every clock-to-output 5% short (456.3 against 479.0 ps at
 ``result_data[0]`` at SS).
 
 =======================  ===================  ========  ========  ========  ========
 Port                     Figure               SS model  SS block  FF model  FF block
 =======================  ===================  ========  ========  ========  ========
-``issue_valid[0]``       setup                -78.5     -78.5     -63.8     -63.7
-``issue_valid[0]``       hold                 184.2     184.3     126.3     126.3
-``issue_src1_sel[19]``   setup                -94.5     -94.6     -80.3     -80.3
-``issue_src1_sel[19]``   hold                 179.8     179.8     127.5     127.5
-``dispatch_imm[31]``     setup                -86.1     -86.1     -73.4     -73.4
-``dispatch_imm[31]``     hold                 167.7     167.7     121.7     121.7
-``load_data[0]``         setup                -106.8    -106.9    -84.1     -84.1
-``load_data[0]``         hold                 187.2     187.2     129.0     128.9
-``load_data[127]``       setup                -96.9     -96.9     -78.9     -78.9
-``load_data[127]``       hold                 176.8     176.8     125.8     125.7
-``result_data[0]``       clock to output max  473.1     473.0     261.4     261.3
-``result_data[0]``       clock to output min  401.3     401.4     227.7     227.9
-``result_data[319]``     clock to output max  464.2     464.2     254.6     254.5
-``result_data[319]``     clock to output min  391.4     391.6     221.6     221.7
-``result_valid[4]``      clock to output max  543.1     542.9     288.8     288.8
-``result_valid[4]``      clock to output min  455.2     455.5     250.7     250.8
-``apb_pwdata[0]``        setup                9.7       9.6       -5.3      -5.3
-``apb_pwdata[0]``        hold                 46.2      46.2      35.9      35.9
-``apb_prdata[31]``       clock to output max  398.0     397.8     196.2     196.1
-``apb_prdata[31]``       clock to output min  315.6     315.6     167.3     167.3
+``issue_valid[0]``       setup                -71.5     -71.5     -65.1     -65.0
+``issue_valid[0]``       hold                 164.4     164.4     119.4     119.4
+``issue_src1_sel[19]``   setup                -116.3    -116.3    -89.0     -89.0
+``issue_src1_sel[19]``   hold                 194.3     194.3     135.0     135.0
+``dispatch_imm[31]``     setup                -79.2     -79.2     -71.6     -71.6
+``dispatch_imm[31]``     hold                 161.1     161.1     119.6     119.5
+``load_data[0]``         setup                -90.0     -90.0     -78.0     -78.0
+``load_data[0]``         hold                 175.1     175.1     122.8     122.7
+``load_data[127]``       setup                -87.7     -87.8     -76.1     -76.1
+``load_data[127]``       hold                 171.8     171.9     121.7     121.7
+``result_data[0]``       clock to output max  479.1     479.0     264.8     264.8
+``result_data[0]``       clock to output min  405.2     405.4     229.9     230.0
+``result_data[319]``     clock to output max  469.1     468.8     259.1     259.1
+``result_data[319]``     clock to output min  394.7     394.9     224.9     225.1
+``result_valid[4]``      clock to output max  539.3     539.1     288.2     288.0
+``result_valid[4]``      clock to output min  455.7     455.8     251.8     251.8
+``apb_pwdata[0]``        setup                1.6       1.5       -11.1     -11.1
+``apb_pwdata[0]``        hold                 47.6      47.6      42.0      41.9
+``apb_prdata[31]``       clock to output max  448.7     448.7     219.7     219.7
+``apb_prdata[31]``       clock to output min  357.4     357.5     187.4     187.4
 =======================  ===================  ========  ========  ========  ========
 
-Every figure agrees within 0.3 ps, against the check's limit of 5 ps. The arcs count from the ``clk`` pin, and the
+Every figure agrees within 0.3 ps, against the check's limit of 5 ps. The arcs count from the clock pin, and the
 negative setup and long hold of the inputs are the clock's insertion inside the block, which the port budgets take
 up by counting from the mean arrival.
 
-Shift mode needs one step that the top must repeat. The kit's clock gate has an arc without a condition for the
-rising clock and arcs with conditions on its SE and ENA pins for the falling one. With ``scan_en`` held at 1, OpenSTA
-keeps only the conditioned arcs, so every register behind a clock gate loses its rising clock and goes untimed
-(13,053 endpoints here). The read-back therefore moves the constant from the ``scan_en`` port to the scan flops' own
-SE pins, which times the gates as open. A top that times the block's netlist in shift mode needs the same.
+Shift mode needs one step that the top must repeat. The kit's clock gate has an arc without a condition for the rising
+clock and arcs with conditions on its SE and ENA pins for the falling one. With ``scan_en`` held at 1, OpenSTA keeps
+only the conditioned arcs, so every register behind a clock gate loses its rising clock and goes untimed (13,053
+endpoints of the release views at SS). The read-back therefore moves the constant from the ``scan_en`` port to the scan
+flops' own SE pins, which times the gates as open. A top that times the block's netlist in shift mode needs the same.
 
 
 What was not checked
@@ -359,15 +372,19 @@ What was not checked
 * No top was built with the views. The abstract and the GDS were read in R0 only, and whether a top's router reaches
   the M9 pins inside the M9 obstruction, and a merged top's DRC and LVS, were not tried.
 * The Liberty models hold the functional mode only, so scan shift at the top can be timed only with the netlist, its
-  parasitics and ``iex_shift.sdc``. They carry no power data, and their ``area`` (13,745 um2) is the cells' area,
-  not the outline's.
+  parasitics and the shift constraints of each corner. They carry no power data, and their ``area`` (13,745.6 um2)
+  is a sum of cell areas, not the outline's.
 * Of the model's arcs only the ten named ports were compared in value, at SS and FF. The other ports were checked
-  for the presence of their arcs. The minimum period (829.0 ps at SS) and pulse width arcs were not compared. The
-  minimum period is the period less the worst setup slack, so it already holds the 25 ps setup uncertainty.
+  for the presence of their arcs. The minimum period (827.1 ps at SS) and pulse width arcs were not compared. The
+  minimum period is the period less the worst register-to-register setup slack, so it already holds the 25 ps setup
+  uncertainty.
 * The reset pins carry no input delay, so OpenSTA does not time the one-period bound from ``rst_n`` and ``presetn``
   to their synchronizers' first stages in either mode, and the read-back lets those three endpoints pass untimed.
-* The parasitics are one extraction, used at both corners. Sign-off's own extraction gives 12.3 ps more setup at SS.
-* The read-back did not simulate the netlist or prove it equal to the RTL. Scan shift through all 17 chains, the
-  four-state reset check and the clock checks passed on the first sign-off run's layout, a later layout than this
-  one, and the power and IR figures come from that run as well.
+* The parasitics are one extraction of the flow, used at both corners.
+* The read-back did not simulate the netlist or prove it equal to the RTL. The scan shift simulation, the four-state
+  reset check and the clock checks of the project were not run on the release layout. They last passed on the first
+  sign-off run's layout, before the scan pin buffers and the present ``scan_en`` tree.
+* The floorplan check as committed fails on the release layout, at the clock inverter in chain 9 (Scan above). Its
+  other figures come from the same run.
+* The power and IR figures come from the evaluation layout of the committed grid, not from the release layout.
 * Every path through a payload macro rests on its typical-only view, so those slacks and arcs are estimates.
