@@ -7,11 +7,11 @@ processor places it 96 times. The block is closed flat, as one level, in ASAP7 a
 and how the block is built is in the Chinle-IEX specification. These notes give what the core needs to place, supply,
 clock, time and test the block, and say how we checked each hand-off view.
 
-The figures come from the release layout, which the flow built from a clean checkout of commit b0bb1e6. Most of
-them come from the read-back of the release views, which is ``make check-views`` on that layout's hand-off views at
-the same commit (Hand-off views below). The whole sign-off run on the release layout, the release run, had not ended
-when these notes were written, so the power and IR figures come from an earlier layout. Every figure names its run,
-and the read-back is repeated on every new layout.
+The figures come from the release layout, which the flow built from a clean checkout of commit b0bb1e6. Two runs
+give most of them. The release run is ``make signoff`` on that checkout. Its whole sign-off run ended with SIGNOFF
+PASS, and the project's own checks after it stopped at the floorplan check (Scan below). The read-back of the release
+views is ``make check-views`` on the release layout's hand-off views at the same commit (Hand-off views below).
+Every figure names its run, and the read-back is repeated on every new layout.
 
 
 Outline
@@ -173,23 +173,23 @@ Chains        Clock         Flops        Lengths
 Each ``scan_in`` and ``scan_out`` pin has a BUFx2 of its own inside the block, so no pin meets a scan flop directly.
 ``scan_en`` is not registered. It reaches the 9,534 scan enables and clock-gate test enables through a tree of 555
 buffers in five levels, from one root buffer at the pin, with at most 4 loads a buffer above its second level and at
-most 19 loads on any net (the floorplan check on the release layout). Both modes hold it constant, so the top sets it
+most 19 loads on any net (the floorplan check in the release run). Both modes hold it constant, so the top sets it
 before the shift starts and no path from it is timed. In shift mode every clock gate is open. The payload contents
 are lost in scan test.
 
 Repair put a clock inverter (CKINVDCx20) and an inverter after it on the scan path from ``u_load.g_port[0].data_q[35]``
-to ``data_q[36]`` in chain 9. The floorplan check as committed takes no clock inverter as part of a chain, so it stops
-chain 9 there and fails. With that cell taken as an inverter, the same check traced all 17 chains at the lengths
-above. The scan shift simulation was not run on the release layout.
+to ``data_q[36]`` in chain 9. The floorplan check as committed takes no clock inverter as part of a chain, so in the
+release run it stopped chain 9 there and failed, and the release run's later checks did not run. We ran the same
+check on the release layout with that cell taken as an inverter, and it traced all 17 chains at the lengths above.
+The scan shift simulation was not run on the release layout.
 
 
 Power
 -----
 
-The workload run of the testbench (``+test=workload``) draws 95.9 mW at TT in the functional mode, in sign-off's
-power check on the evaluation layout of the committed grid (the run record Static IR drop at the payload macros,
-section Fix). The ten payload macros count for what their Liberty and the sign-off configuration's 2.0 mW each give,
-so the total is an estimate.
+The workload run of the testbench (``+test=workload``) draws 96.0 mW at TT in the functional mode, in the release
+run. The ten payload macros count for what their Liberty and the sign-off configuration's 2.0 mW each give, so the
+total is an estimate.
 
 The specification gives the block 3% of static IR drop per rail, measured with ideal supplies at its M9 pins. The
 top's grid drops further before those pins, and that drop adds to the block's, so the core budgets for the sum.
@@ -197,12 +197,12 @@ top's grid drops further before those pins, and that drop adds to the block's, s
 =====================================  ==========  ==========  =================================================
 Figure                                 VDD         VSS         Run
 =====================================  ==========  ==========  =================================================
-static IR drop of the block            1.08%,      1.32%,      evaluation layout of the committed grid, with
-                                       7.6 mV      9.3 mV      ideal supplies at the M9 pins
+static IR drop of the block            1.08%,      1.32%,      the release run, with ideal supplies at the 17
+                                       7.6 mV      9.3 mV      M9 pin shapes of each rail
 =====================================  ==========  ==========  =================================================
 
-Both rails are within the limit, and the worst point on VDD lies at the payload macro ``u_ram_low`` of lane 0. The
-evaluation layout came before the scan pin buffers and the present ``scan_en`` tree, which the release layout has.
+Both rails are within the limit. The worst point on VDD lies at the payload macro ``u_ram_low`` of lane 0 and the
+worst on VSS at the same macro of lane 1.
 
 
 Payload macros
@@ -297,32 +297,38 @@ no empty cell but ``fakeregfile_32x46``. The netlist has 130 drivers without par
 nothing. Each Liberty model has setup and hold arcs at 646 inputs and clock-to-output arcs at all 456 outputs.
 
 Worst slack of the netlist with its parasitics and each mode's constraints at their own corner, in ps, in the
-read-back of the release views, beside the flow's final report of the release layout:
+read-back of the release views, beside the release run's slack check (the worst of its items for registers and for
+outputs) and the flow's final report of the release layout:
 
-=====  ======  =====  =========  ===========  ====================================================
-Mode   Corner  Check  Read-back  Flow report  Read-back's worst endpoint
-=====  ======  =====  =========  ===========  ====================================================
-func   SS      setup  +23.7      +22.4        ``g_lane[4].u_lane.rr_operand1[49]``
-func   SS      hold   +8.9       +25.9        ``u_apb.pwdata_q[19]``
-func   FF      setup  +188.2     +184.5       ``u_load.g_port[0].u_gate.u_icg/ENA``
-func   FF      hold   +2.9       +10.1        ``u_apb.pwdata_q[19]``
-shift  SS      setup  +1,897.5   +1,889.4     ``u_load.g_port[0].u_gate.u_icg/ENA``
-shift  SS      hold   +8.9       +25.9        ``u_apb.pwdata_q[19]``
-shift  FF      setup  +2,055.3   +2,051.5     ``u_load.g_port[0].u_gate.u_icg/ENA``
-shift  FF      hold   +2.9       +10.1        ``u_apb.pwdata_q[19]``
-=====  ======  =====  =========  ===========  ====================================================
+=====  ======  =====  =========  ===========  ===========  ====================================================
+Mode   Corner  Check  Read-back  Release run  Flow report  Read-back's worst endpoint
+=====  ======  =====  =========  ===========  ===========  ====================================================
+func   SS      setup  +23.7      +28.3        +22.4        ``g_lane[4].u_lane.rr_operand1[49]``
+func   SS      hold   +8.9       +27.6        +25.9        ``u_apb.pwdata_q[19]``
+func   FF      setup  +188.2     +188.1       +184.5       ``u_load.g_port[0].u_gate.u_icg/ENA``
+func   FF      hold   +2.9       +9.5         +10.1        ``u_apb.pwdata_q[19]``
+shift  SS      setup  +1,897.5   +1,895.3     +1,889.4     ``u_load.g_port[0].u_gate.u_icg/ENA``
+shift  SS      hold   +8.9       +27.6        +25.9        ``u_apb.pwdata_q[19]``
+shift  FF      setup  +2,055.3   +2,055.1     +2,051.5     ``u_load.g_port[0].u_gate.u_icg/ENA``
+shift  FF      hold   +2.9       +9.5         +10.1        ``u_apb.pwdata_q[19]``
+=====  ======  =====  =========  ===========  ===========  ====================================================
 
 Register to register, the read-back agrees with the flow's own timing. Its worst register paths have 23.7 ps of
 setup slack at SS into ``g_lane[4].u_lane.rr_operand1[49]`` (23.9 ps in the flow's report), and 25.8 ps and 10.1 ps
-of hold slack at SS and FF into ``g_lane[4].u_lane.rr_operand2[60]/SI`` (25.9 and 10.1 ps). The flow's worst setup
-at SS is on the path from ``load_valid[0]`` to the load port's clock gate, which the read-back times at +30.5 ps.
+of hold slack at SS and FF into ``g_lane[4].u_lane.rr_operand2[60]/SI`` (25.9 and 10.1 ps). The views' parasitics
+are the flow's extraction, one file for both corners, and sign-off extracts afresh. With the release run's
+parasitics in their place, the same netlist and constraints give the release run's register holds exactly (+27.6 ps
+at SS and +9.5 ps at FF, on the same paths) and +39.9 ps of setup at SS into ``rr_operand1[49]``, so the 16.2 ps
+there are the extraction's. The worst setup at SS of the release run and of the flow is on the path from
+``load_valid[0]`` to the load port's clock gate, behind the BUFx2 of their constraints. Without that driver the
+read-back times it at +30.5 ps.
 
-The worst holds of the read-back are on port paths, from ``apb_pwdata[19]`` and the other ``apb_pwdata`` bits into
-their first registers, and they are lower than the flow's for two reasons. The hand-off constraints have no driving
-cells, so an input reaches its first register sooner than behind the BUFx2 that the flow's constraints put at every
-input. And the budgets count from one reference register per clock, the one nearest the mean at that corner, while
-``u_apb.pwdata_q[19]`` takes its clock later than that register. The top times these ports with its own drivers and
-against its own clock, so it reads neither figure.
+The worst holds of the read-back are on port paths, from ``apb_pwdata[19]`` and the other ``apb_pwdata`` bits into their
+first registers, and they are lower than the release run's and the flow's for two reasons. The hand-off constraints have
+no driving cells, so an input reaches its first register sooner than behind the BUFx2 that the sign-off constraints put
+at every input. And the budgets count from one reference register per clock, the one nearest the mean at that corner,
+while ``u_apb.pwdata_q[19]`` takes its clock later than that register. The top times these ports with its own drivers
+and against its own clock, so it reads neither figure.
 
 The named ports, timed alone from or to their clock's edge at the block's pin, in the model and in the netlist with its
 parasitics, in ps, in the read-back of the release views. The model takes the 5% cell-delay derate that the top applies
@@ -380,11 +386,12 @@ What was not checked
   uncertainty.
 * The reset pins carry no input delay, so OpenSTA does not time the one-period bound from ``rst_n`` and ``presetn``
   to their synchronizers' first stages in either mode, and the read-back lets those three endpoints pass untimed.
-* The parasitics are one extraction of the flow, used at both corners.
-* The read-back did not simulate the netlist or prove it equal to the RTL. The scan shift simulation, the four-state
-  reset check and the clock checks of the project were not run on the release layout. They last passed on the first
-  sign-off run's layout, before the scan pin buffers and the present ``scan_en`` tree.
-* The floorplan check as committed fails on the release layout, at the clock inverter in chain 9 (Scan above). Its
-  other figures come from the same run.
-* The power and IR figures come from the evaluation layout of the committed grid, not from the release layout.
+* The parasitics are one extraction of the flow, used at both corners. The release run's own extraction gives
+  16.2 ps more register setup at SS.
+* The read-back did not simulate the netlist or prove it equal to anything. The release run simulated the final
+  netlist and proved it equal to the synthesized netlist, with ``scan_en`` at 0 only.
+* The floorplan check failed in the release run at the clock inverter in chain 9 (Scan above), so the release run
+  did not run the scan shift simulation, the four-state reset check, the clock checks or its own read-back of the
+  views. The first three last passed on the first sign-off run's layout, before the scan pin buffers and the present
+  ``scan_en`` tree.
 * Every path through a payload macro rests on its typical-only view, so those slacks and arcs are estimates.
