@@ -269,7 +269,7 @@ proc check_layers {block} {
 # Scan chains traced from each scan input through buffers and inverters
 
 proc is_repeater {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
 }
 
 proc chain_successors {net} {
@@ -423,10 +423,10 @@ proc check_scan_enable {block} {
       incr loads
       set inst [$iterm getInst]
       set master_name [[$inst getMaster] getName]
-      if {[regexp {^(BUF|HB|INV)} $master_name]} {
+      if {[regexp {^(BUF|HB|INV|CKINV)} $master_name]} {
         incr buffers
         set depth [expr {max($depth, $level + 1)}]
-        set flip [expr {[string match INV* $master_name] ? !$inverted : $inverted}]
+        set flip [expr {[regexp {^(INV|CKINV)} $master_name] ? !$inverted : $inverted}]
         lappend nets [list [[$inst findITerm Y] getNet] [expr {$level + 1}] $flip]
       } elseif {$inverted} {
         lappend violations "[$inst getName] takes scan_en inverted"

@@ -55,7 +55,7 @@ proc chain_successors {net inversions} {
       lappend found [list flop $inst $inversions]
     } elseif {[regexp {^(BUF|HB)[^_]*_ASAP7} $master]} {
       lappend found {*}[chain_successors [[$inst findITerm Y] getNet] $inversions]
-    } elseif {[regexp {^INV[^_]*_ASAP7} $master]} {
+    } elseif {[regexp {^(CK)?INV[^_]*_ASAP7} $master]} {
       lappend found {*}[chain_successors [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
     }
   }
