@@ -193,9 +193,9 @@ reset, and APB accesses served on registered PSEL and PENABLE. The review gave C
      - The ten macros draw 20 mW in 9.5% of the core, and the routed run's own analysis gives 4.3% drop on VDD
        against the 3% limit.
      - serious
-     - The M5 straps were halved in pitch to 2.7 um. The sign-off analysis then read 3.86% on VDD, worst at a
-       payload macro, so the macro grid needs its own M6 and M7 straps. The item stays open.
-     - sign-off grid and IR checks
+     - The macro grid has its own M5, M6 and M7 straps over each macro, and M8 and M9 are twice as dense. The
+       sign-off analysis read 3.86% on VDD before and 1.08% on VDD and 1.32% on VSS in the release run.
+     - sign-off ``grid`` and ``ir`` checks, release run
    * - C8
      - The stage budgets of the specification were still those of four lanes and of the tag decode in RR.
      - minor

@@ -62,7 +62,7 @@ setup at SS (sign-off)       +39.4 ps              +15.7 ps              +32.9 p
 hold at FF (sign-off)        +8.4 ps               +9.2 ps               +9.7 ps
 power (sign-off)             95.8 mW               96.4 mW               95.9 mW
 wire length (sign-off)       1,005,458 um          1,020,261 um          1,000,520 um
-global-route overflow        2,280                 4,713                 4,561
+global-route overflow        2,280 tracks          4,713 tracks          4,561 tracks
 ===========================  ====================  ====================  ====================
 
 At the committed grid's worst VDD point the largest levels are now the V5 cuts (3.9 mV), M8 (2.1 mV), the M4 to M5
@@ -72,12 +72,16 @@ via, which makes V5 the largest single level left.
 Routing
 -------
 
-Global routing's overflow rose from 2,280 to 4,561. The congestion report puts almost all of it in horizontal edges
-below the macro row, four fifths at x 60 to 100 um in the register-file and bypass columns, and only 32 over the
-macro row (6 before). The denser grid over the macros takes vertical M5 and M7 tracks there, where the issue and dispatch
-wires cross, and those edges stay within capacity. The grid below the macro row changed only on M8 and M9, which
-carry no signals, and we did not find why the overflow in the register-file columns rose. Detailed routing ended with no violations in both layouts, and
-the wire length is within 0.5% of the first run's.
+.. image:: iex_macro_row.png
+   :alt: The macro row of the release layout, with the payload macros in MY and R0 pairs and the wires over them
+
+Global routing's overflow, in tracks over the capacity that the 25% layer adjustment leaves, rose from 2,280 to
+4,561, with no gcell edge short of real tracks in either. The congestion report puts almost all of it in horizontal
+edges below the macro row, four fifths at x 60 to 100 um in the register-file and bypass columns, and only 32 over
+the macro row (6 before). The denser grid over the macros takes vertical M5 and M7 tracks there, where the issue and
+dispatch wires cross, and those edges stay within capacity. The grid below the macro row changed only on M8 and M9,
+which carry no signals, and we did not find why the overflow in the register-file columns rose. Detailed routing
+ended with no violations in both layouts, and the wire length is within 0.5% of the first run's.
 
 Not checked
 -----------
