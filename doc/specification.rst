@@ -391,30 +391,37 @@ Power grid
 Layer      Direction   Width (um)  Pitch (um)  Use
 =========  ==========  ==========  ==========  ==========================================================
 M1, M2     horizontal  0.018       row         followpins on every row
-M5         vertical    0.12        5.4         straps over the core
-M5         vertical    0.12        1.92        macro grid over each macro, joined to its M4 pins and to M6
-M6         horizontal  0.288       5.4         straps
-M7         vertical    0.544       10.8        straps that join M6 to M8
-M8         horizontal  1.6         10.8        straps
-M9         vertical    1.6         21.6        straps that are the block's supply pins
+M5         vertical    0.12        2.7         straps over the core
+M6         horizontal  0.288       5.4         straps over the core
+M7         vertical    0.544       10.8        straps over the core that join M6 to M8
+M5         vertical    0.12        0.96        macro grid over each macro, across its M4 pins
+M6         horizontal  0.288       2.7         macro grid over each macro
+M7         vertical    0.544       5.4         macro grid over each macro, joined to M8
+M8         horizontal  1.6         5.4         straps
+M9         vertical    1.6         10.8        straps that are the block's supply pins, 17 a rail
 =========  ==========  ==========  ==========  ==========================================================
 
 Each pitch holds one VDD and one VSS strap. M6 and M8 both run horizontally, so without M7 straps they would meet
 only where straps happen to overlap, and the cells and macros would have no path to the M9 pins. The via cuts from M6
 to M7 and from M8 to M9 use wider pitches than the defaults (0.078 and 0.114 um) to keep the cuts at the kit's
-spacing. Upright macros keep their M4 supply pins horizontal, across the vertical M5 straps. Signals route on M2 to
-M7, with M1 left to the cells' pins, and M8 and M9 carry power only.
+spacing. Upright macros keep their M4 supply pins horizontal, across the vertical M5 straps.
+
+The ten macros draw about a fifth of the block's power from a tenth of its area, so they have a grid of their own
+from M5 to M7, and the core's M6 and M7 are left out over them. M8 and M9 carry no signals and are twice as dense as
+M7, so that each M7 strap reaches an M8 strap of its net within 5.4 um and has a pair of M9 pins beside it. Signals
+route on M2 to M7, with M1 left to the cells' pins.
 
 
 Scan
 ----
 
-The 9,401 flops become scan flops after the floorplan. After global placement they are stitched into 17 chains in
-slice order, by band from the south, snaking west to east and back. Chains 0 to 15 take the 9,226 ``clk`` flops in
+The 9,402 flops become scan flops after the floorplan. After global placement they are stitched into 17 chains in
+slice order, by band from the south, snaking west to east and back. Chains 0 to 15 take the 9,227 ``clk`` flops in
 equal parts of 576 or 577, and chain 16 takes the 175 ``pclk`` flops, so no chain crosses domains and no lockup
-latch is needed. No chain ends on the first stage of a synchronizer. The scan flops have only an inverted output,
-so the chain data inverts at every flop. ``scan_en`` reaches the flops through a buffer tree built from their
-places, with at most 24 sinks per buffer. These figures are from the floorplan record's run. The payload contents
+latch is needed. No chain ends on the first stage of a synchronizer. Each scan port has a buffer. The scan flops have
+only an inverted output, so the chain data inverts at every flop. ``scan_en`` reaches the flops through a buffer tree
+built from their places, with at most 24 sinks a leaf buffer, 16 a buffer above the leaves and 4 further up to one
+root buffer on the port (555 buffers in five levels). These figures are from the release run. The payload contents
 are lost in scan test.
 
 
@@ -518,12 +525,11 @@ Clock insertion and skew. The estimate was about 70 ps of buffered M5 wire from 
 350 ps. The first routed run measured a little less (see Clock tree). Both ends of the add loop lie in one band, so
 the loop's margin is not spent on skew between distant registers.
 
-IR drop. The limit is 3% of the supply per rail, 18.9 mV at 0.63 V. The block is one level, so all of it is the
-block's share, and the chip's grid above M9 needs its own. Each macro draws 2.0 mW, about 3.2 mA. The first routed
-run's final report gave a worst static drop of 27.0 mV (4.3%) on VDD and 15.5 mV (2.5%) on VSS at 90.7 mW in all.
-That analysis used the layout tool's default activity and the macro's typical-only power, so it is an estimate, and
-on VDD it is over the limit. The analysis with the workload run's activity and 2.0 mW per macro has not run yet.
-
+IR drop. The limit is 3% of the supply per rail, which the sign-off analysis takes at 0.7 V and TT, so 21 mV. The
+block is one level, so all of it is the block's share, and the chip's grid above M9 needs its own. Each macro draws
+2.0 mW, about 2.9 mA. With the workload run's activity, the first grid gave 27.0 mV (3.86%) on VDD at a payload macro.
+The macro grid and the denser M8 and M9 above took that to 7.6 mV (1.08%) on VDD and 9.3 mV (1.32%) on VSS in the
+release run. The macro's power is the figure that the specification gives, not a model's, so these are estimates.
 
 Verification
 ------------
