@@ -43,9 +43,12 @@ RUN_SYNTHESIS = $(SYNTHESIS_ENV) $(SYNTHESIS_TOOL) tools/synth.tcl > $(SYNTH_DIR
 # The stock flow runs on the layout tool. Its own synthesis is skipped: the netlist and the
 # constraints are copied in and given to make as old files, so that no stage asks for Yosys.
 # The platform sets DONT_USE_CELLS with '=', so the list goes on the command line.
+# The stock flow's make runs serially with -j 1, because its goals (do-1_synth do-floorplan)
+# depend on each other only through files, and under a parallel make the floorplan started
+# before the synthesized database existed.
 FLOW_WORK = $(CURDIR)/$(BUILD)/orfs
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/iex/base
-FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+FLOW_MAKE = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
             WORK_HOME=$(FLOW_WORK) \
             OPENROAD_EXE=$(LAYOUT_TOOL) \
