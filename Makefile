@@ -198,18 +198,20 @@ SIGNOFF_RUN = signoff run signoff/iex.toml -D build=$(BUILD) -j $(NUM_CORES)
 
 .PHONY: ci-function ci-layout
 
+# The two parts run side by side, and everything under each of them runs serially: the stages
+# share the build folder, and a parallel make started a stage before its input was written.
 ci:
-	$(MAKE) -j 2 --output-sync=target ci-function ci-layout
+	$(MAKE) -j 2 ci-function ci-layout
 
 ci-function:
 	signoff run signoff/iex.toml -D build=$(BUILD) -j $(FUNCTION_CORES) \
 	  --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 ci-layout:
-	$(MAKE) final
+	$(MAKE) -j 1 final
 	$(SIGNOFF_RUN) --early $(BUILD)/place/iex_place.def --out build/signoff/ci_early
-	$(MAKE) check-layout
-	$(MAKE) check-equivalence
+	$(MAKE) -j 1 check-layout
+	$(MAKE) -j 1 check-equivalence
 	$(SIGNOFF_RUN) --only placement,macros,grid,routing,slack --out build/signoff/ci_layout
 
 # Sign-off: every stage to GDS and the views, the whole sign-off run, and the project's own
