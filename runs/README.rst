@@ -21,4 +21,10 @@ Run                    Commit      Stage        WNS     TNS    Hold    Overflow 
 ``route.rst`` third    d163053     views        +22.0   0      +26.7   0         0      13,942
 ``signoff.rst``        0e35c72     sign-off     +39.4   0      +8.4    0         0      12,878
 ``signoff.rst`` ECO    28a3b9e     sign-off     +39.4   0      +8.4    0         n/a    n/a
+``ir.rst`` M6 to M9    e012486*    sign-off     +15.7   0      +9.2    0         0      14,089
+``ir.rst`` committed   e012486     sign-off     +32.9   0      +9.7    0         0      13,930
+``release.rst`` first  6578e62     views        +22.0   0      +10.1   0         0      13,913
+``release.rst`` second b0bb1e6     sign-off     +28.3   0      +9.5    0         0      12,922
+``release.rst`` third  7cca06d     stopped      n/a     n/a    n/a     n/a       n/a    n/a
+``release.rst`` fourth 4797edf     sign-off     +28.3   0      +9.5    0         0      12,922
 =====================  ==========  ===========  ======  =====  ======  ========  =====  ==========

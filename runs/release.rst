@@ -1,0 +1,251 @@
+Release sign-off runs
+=====================
+
+The release run is ``make signoff`` on a clean checkout of the release commit, with an empty ``build/``. It
+synthesizes the frozen RTL of 4194943, runs every stage to the GDS and the hand-off views at four threads, runs the
+whole sign-off with ``--record``, and then the project's own checks: the layout checks, equivalence, scan shift,
+four-state reset, the clock tree and the read-back of the views. Four such runs were made. The first failed
+``electrical`` and was stopped. The second signed off, but the project's floorplan check that follows failed on a
+fault of its own. We stopped the third, since its checkout lay where the sign-off command could not find the locked
+limits, and CI failed on the same commit. The fourth is the release.
+
+First run, commit 6578e62
+-------------------------
+
+The layout was that of the committed grid (``ir.rst``) with buffers on the 34 scan ports. After 65 minutes, 17 checks
+had passed and one had failed::
+
+    FAIL  electrical   7 of 13 items passed, 1865 s
+            fail slew/func/SS: 3 pins over; worst scan_enable_tree_1_1/A 0.3661 ns (at most 0.32),
+                 scan_enable_tree_1_4/A 0.3576 ns (at most 0.32)
+            fail slew/shift/SS: 3 pins over; worst scan_enable_tree_1_1/A 0.3661 ns (at most 0.32), ...
+
+and the same two pins at TT and FF. The flow's own ECO report had listed both pins (331 and 321 ps against 320)
+without failing the stage. Both are inputs of the scan enable tree's second level. The tree had two buffers at its
+top, each driving 13 second-level buffers spread over half of the core, on the lower layers, where even the BUFx12f
+that the ECO gives those buffers leaves a slew of over 0.32 ns. The evaluation layouts of ``ir.rst`` passed the same
+check with the same tree, so the margin was small and a change of placement was enough to lose it.
+
+The tree is now built with at most 4 loads a buffer above the level over the leaves, up to a single root buffer on
+the ``scan_en`` port (``flow/scan_stitch.tcl``, commit 7af4bc8). It has 555 buffers in five levels instead of 546
+in three, and the port drives one buffer. We stopped the first run there, since its layout would not be the
+release's.
+
+Second run, commit b0bb1e6
+--------------------------
+
+The sign-off command ended with ``SIGNOFF PASS iex``, every check passed or had nothing to judge, in 92 minutes
+with the flow. The project's floorplan check then failed::
+
+    g_lane\[0\].u_lane.ex1_shift_operand\[36\]$_DFF_P_ is in no chain
+    and 535 more scan flops in no chain
+    FAIL floorplan: 7 violations
+
+The repair after global routing had put a CKINVDCx20 and an INVx1 between ``u_load.g_port[0].data_q[35]`` and
+``data_q[36]`` of chain 9. The check followed only cells whose names begin with BUF, INV or HB, so it lost chain 9
+there. The scan shift trace had the same gap. Both now follow clock inverters as inverters (commit 7cca06d), and on
+this layout the floorplan check passes with every chain whole. The rest of ``make signoff`` did not run, so we ran
+it on the same build with the corrected scripts, and then made the third run.
+
+Third run, commit 7cca06d
+-------------------------
+
+The checkout of the third run lay outside the project's folder tree, so the ``lock`` check had no locked limits to
+compare and gave N/A. A clean CI run of the same commit, started beside it, stopped after 92 s::
+
+    [ERROR ORD-0007] .../results/asap7/iex/base/1_synth.odb does not exist.
+
+CI runs the function checks and the layout side by side under ``make -j 2``, and the stock flow's make inherited
+the parallel jobs, so it started the floorplan beside the step that writes the synthesized database. The stock
+flow's make now runs with ``-j 1`` (commit b48b7b0), and each CI part runs its own stages serially (commit
+4797edf). Neither change alters a command of the flow. We stopped the third run 11 minutes in, during the
+sign-off command.
+
+Fourth run, commit 4797edf
+--------------------------
+
+``make signoff`` ran in 48 minutes (2,866 s) at four threads, with a clean CI run of the same commit beside it for
+the first 25 minutes. The flow built the layout and the views, and the sign-off command ended after 36 minutes
+with::
+
+    SIGNOFF PASS iex: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are in ``runs/signoff.csv``, written by ``--record``. Setup and hold slack, cell area, wire length,
+power, the IR figures and the DRC markers of the release draw equal the second run's, so the flow rebuilt the same
+layout. The report's summary, by the time each check ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 31 s
+    PASS  size         2 of 2 items passed, 36 s
+    PASS  grid         7 of 7 items passed, 42 s
+    PASS  structure    6 of 6 items passed, 46 s
+    PASS  design       14 of 14 items passed, 51 s
+    PASS  crossings    7 of 7 items passed, 156 s
+    PASS  lvs          7 of 7 items passed, 267 s
+    PASS  macros       7 of 7 items passed, 552 s
+    PASS  coverage     3 of 3 items passed, 663 s
+    PASS  equiv        6 of 6 items passed, 768 s
+    PASS  bench        15 of 15 items passed, 994 s
+    PASS  rtl          6 of 6 items passed, 996 s
+    PASS  routing      6 of 6 items passed, 1134 s
+    PASS  electrical   13 of 13 items passed, 1296 s
+    PASS  parasitics   3 of 3 items passed, 1298 s
+    PASS  slack        36 of 36 items passed, 1299 s
+    PASS  corners      11 of 11 items passed, 1299 s
+    PASS  power        4 of 4 items passed, 1559 s
+    PASS  ir           2 of 2 items passed, 1776 s
+    PASS  gatesim      22 of 22 items passed, 1952 s
+    PASS  drc          3 of 3 items passed, 1970 s
+    PASS  mutants      2 of 2 items passed, 2058 s
+    PASS  clocks       16 of 16 items passed, 2180 s
+    PASS  constrained  19 of 19 items passed, 2180 s
+    PASS  exceptions   3 of 3 items passed, 2180 s
+    PASS  sdc          21 of 21 items passed, 2181 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+
+The project's own checks then passed (Project checks below).
+
+The layout has 88,997 placed cells (12,921.5 um2 of cells) at 63.4% of the core, 1,007,212 um of
+signal wire and no router violation. The workload draws 96.0 mW at TT.
+
+Timing
+------
+
+Worst slack in each mode and corner, from the command's ``slack`` check, with 5% OCV and the specification's
+uncertainty (25 ps setup, 8 ps hold on ``clk``)::
+
+    =====  ======  ==========  =========
+    Mode   Corner  Setup (ps)  Hold (ps)
+    =====  ======  ==========  =========
+    func   SS           +28.3      +27.6
+    func   TT          +131.4      +16.8
+    func   FF          +188.1       +9.5
+    shift  SS        +1,895.3      +27.6
+    shift  TT        +1,998.5      +16.8
+    shift  FF        +2,055.1       +9.5
+    =====  ======  ==========  =========
+
+The worst setup path is the same in both modes and at every corner, from ``load_valid[0]`` to the enable of
+the load port's clock gate ``u_load.g_port[0].u_gate.u_icg``. The gate's clock arrives ahead of the mean arrival
+from which the input budget counts. The worst holds are scan links, QN to SI, between lanes::
+
+    SS  g_lane[3].u_lane.result_tag[1]         -> g_lane[4].u_lane.rr_operand2[60]/SI
+    TT  g_lane[0].u_lane.result_data[34]       -> g_lane[4].u_lane.ex1_select_shift_left/SI
+    FF  g_lane[1].u_payload.issue_src1_sel_q[2] -> g_lane[1].u_lane.rr_operand2[35]/SI
+
+Shift mode has the same worst holds, since the scan links are timed in both modes.
+
+IR drop
+-------
+
+The static drop with the workload's activity at TT, 2.0 mW on each payload macro and ideal sources on the M9 pin
+straps, before the grid change (``ir.rst``) and in the release. The worst points are payload macros in both.
+
+=====  =================================  =================================
+Rail   First sign-off run (0e35c72)       Release
+=====  =================================  =================================
+VDD    3.862%, 27.0 mV, ``g_lane[2]``     1.082%, 7.6 mV, ``g_lane[0]``
+VSS    2.963%, 20.7 mV, ``g_lane[2]``     1.322%, 9.3 mV, ``g_lane[1]``
+=====  =================================  =================================
+
+DRC draws
+---------
+
+The ``drc`` check runs the kit's deck on 50 of the die's 247 windows, a grid of 19 by 13 windows of about 9.8 by
+9.7 um. Beside the release run's own draw we ran four other draws with ``--seed`` 1 to 4 on the release run's GDS,
+each to its own ``--out`` and at three threads, in 11 minutes each. The same draws on the second run's GDS had given
+the same marker counts. Windows are given as (column, row) from the south-west corner.
+
+=========  ======  ==========  ===========================================================================
+Draw       Result  Markers     Windows
+=========  ======  ==========  ===========================================================================
+release    pass    72,161      (10,0) (2,1) (3,1) (5,1) (9,1) (15,1) (8,2) (12,2) (13,2) (1,3) (3,3) (5,3)
+                               (18,3) (1,4) (3,4) (4,4) (5,4) (8,4) (18,4) (1,5) (3,5) (4,5) (17,5) (3,6)
+                               (7,6) (9,6) (14,6) (15,6) (4,7) (8,7) (12,7) (18,7) (2,8) (6,8) (12,8) (17,8)
+                               (7,9) (8,9) (9,9) (14,9) (17,9) (0,10) (1,10) (3,10) (7,10) (15,10) (4,11)
+                               (1,12) (2,12) (7,12)
+seed 1     pass    75,780      (16,0) (1,1) (4,1) (8,1) (2,2) (16,2) (1,3) (4,3) (8,3) (11,3) (12,3) (14,3)
+                               (15,3) (18,3) (11,4) (4,5) (6,5) (10,5) (13,5) (2,6) (8,6) (14,6) (2,7) (3,7)
+                               (8,7) (9,7) (16,7) (1,8) (2,8) (4,8) (7,8) (9,8) (13,8) (14,8) (15,8) (0,9)
+                               (2,9) (13,9) (14,9) (15,9) (0,10) (2,10) (4,10) (7,10) (9,10) (10,10) (1,11)
+                               (4,11) (7,11) (3,12)
+seed 2     pass    73,612      (6,0) (11,0) (4,1) (8,1) (10,1) (11,1) (16,1) (17,1) (3,2) (6,2) (9,2) (10,2)
+                               (11,3) (17,3) (0,4) (3,4) (6,4) (10,4) (16,4) (2,5) (6,5) (8,5) (14,5) (2,6)
+                               (6,6) (9,6) (14,6) (4,7) (5,7) (6,7) (7,7) (8,7) (10,7) (11,7) (14,7) (1,8)
+                               (6,8) (7,8) (17,8) (18,8) (0,9) (2,9) (5,9) (9,9) (12,9) (14,9) (3,10) (4,10)
+                               (5,10) (10,10)
+seed 3     pass    72,566      (7,0) (15,0) (16,0) (0,1) (2,1) (9,1) (13,1) (6,2) (14,2) (18,2) (5,3) (8,3)
+                               (10,3) (14,3) (1,4) (2,4) (7,4) (10,4) (11,4) (0,5) (2,5) (7,5) (8,5) (11,5)
+                               (13,5) (14,5) (1,6) (1,7) (4,7) (6,7) (9,7) (11,7) (15,7) (0,8) (2,8) (4,8)
+                               (7,8) (9,8) (10,8) (13,8) (4,9) (6,9) (8,9) (11,9) (18,9) (2,10) (2,11) (1,12)
+                               (3,12) (7,12)
+seed 4     pass    74,053      (1,0) (10,0) (14,0) (1,1) (8,1) (9,1) (1,2) (10,2) (4,3) (10,3) (14,3) (1,4)
+                               (4,4) (5,4) (10,4) (11,4) (13,4) (15,4) (3,5) (6,5) (7,5) (10,5) (14,5) (1,6)
+                               (4,6) (7,6) (14,6) (17,6) (9,7) (11,7) (13,7) (17,7) (0,8) (3,8) (5,8) (9,8)
+                               (14,8) (1,9) (3,9) (13,9) (15,9) (17,9) (1,10) (7,10) (9,10) (0,11) (5,11)
+                               (8,11) (1,12) (3,12)
+=========  ======  ==========  ===========================================================================
+
+Every draw found no marker outside the rules that stock blocks break too, which the check does not judge: via
+enclosures on M3 to M8 (``V2.M3.AUX.2`` to ``V7.M8.AUX.2``), M4 and M5 spacing and width at line ends, and gate,
+local-interconnect and cut rules inside the cells. ``V7.M8.AUX.2`` doubled against the first sign-off run (30,105
+against 14,724 on the same 50 windows), because M8 has twice as many straps and so twice as many V7 arrays. It is
+one of the stock rules. The windows were mapped to the grid from the cell shapes in each window's GDS.
+
+The five draws cover 157 of the 247 windows. None of them lies over the upper two rows of the macro row (rows 11 and
+12 east of column 8), where most of the new macro grid is, and the windows that reach the macro row's south edge
+hold only its first straps. We therefore ran the kit's deck, as the flow installs it, on the macro row alone.
+KLayout clipped the second run's GDS, whose layout the release run rebuilt, to x 84 to 186.2 um and y 100 to
+125.8 um and flattened it, and the deck ran on that clip with two threads in 11 minutes::
+
+    klayout -b -r asap7.lydrc -rd in_gds=macro_row.gds -rd report_file=macro_row.lyrdb
+
+Away from the clip's edges, where cut shapes make false markers, every marker lies in the stock rules above
+(9,702 ``V7.M8.AUX.2``, 4,428 ``V5.M6.AUX.2``, 3,640 ``V6.M7.AUX.2``, 3,010 ``V4.M5.AUX.2`` and fewer in seven
+others). This run stands beside the sign-off check and is not part of it.
+
+Project checks
+--------------
+
+``make signoff`` runs these after the sign-off command, on the same layout. Figures are from the release run.
+
+==============================  ===================================================================================
+Check                           Result
+==============================  ===================================================================================
+utilization                     56.41% of the core at the floorplan (73,392 cells, 11,448.3 um2, and the macros)
+SLVT share                      7.26% (6,463 of 88,997 cells), against 35%
+slice bands                     6,464 datapath flops in 64 bands of five rows, no bit absent
+floorplan and scan              outline 1.497 to 1, 10 macros, 1,107 pins on their edges, chains of 576 and 577
+                                flops and one of 175, ``scan_en`` to 9,534 enables under 555 buffers in five levels
+equivalence                     the final netlist equal to the RTL, with ``scan_en`` at 0
+scan shift                      17 chains traced and shifted, 577 bits checked at each ``scan_out``
+four-state reset                no unknown control output after each reset, RTL and final netlist
+clock, ``func`` and ``shift``   ``clk`` insertion 319.0 ps at SS and 191.5 ps at FF, skew 28.2 and 16.8 ps, port
+                                registers within 13.6 and 7.5 ps of the mean, ``pclk`` 133.3 and 80.8 ps
+views                           LEF, GDS, netlist with parasitics in both modes at SS and FF, and Liberty at SS and
+                                FF read back, worst slack +23.7 ps setup and +2.9 ps hold (``doc/integration.rst``)
+slice script and view cases     ``make check-views-slices`` (6,464 flops placed in their bands, 21 s) and
+                                ``make check-views-cases`` (24 of 24 bad inputs failed as they should, 129 s), run
+                                on the release run's build after it, since ``make signoff`` does not run them
+==============================  ===================================================================================
+
+Not checked
+-----------
+
+* The sign-off DRC on the 90 windows that no draw reached. The upper part of the macro row had only the clip run
+  beside it (DRC draws above).
+* The payload macro is a black box in the GDS and has a typical-only timing view. Slack through it, its hold
+  buffers, the workload power and the IR drop rest on that view and on 2.0 mW a macro, so they are estimates.
+* The drop is static, with ideal supplies at the M9 pins. A top's grid adds its own.
+* Mutant 94 of the counter handshake survives. The specification explains why no legal test reaches it. Case C4 of
+  the design review (a high-half write abandoned by an APB reset) has no test.
+* ``make signoff`` records its figures with ``--record``, so its ``record`` check compares nothing. CI's partial runs
+  compare with ``runs/signoff.csv``.
+* The ECO's own report listed the two slew misses of the first run without failing the stage. The flow does not
+  stop on a slew miss, and only the sign-off command caught it.
