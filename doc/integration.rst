@@ -7,11 +7,11 @@ processor places it 96 times. The block is closed flat, as one level, in ASAP7 a
 and how the block is built is in the Chinle-IEX specification. These notes give what the core needs to place, supply,
 clock, time and test the block, and say how we checked each hand-off view.
 
-The figures come from the release layout, which the flow built from a clean checkout of commit b0bb1e6. Two runs
-give most of them. The release run is ``make signoff`` on that checkout. Its whole sign-off run ended with SIGNOFF
-PASS, and the project's own checks after it stopped at the floorplan check (Scan below). The read-back of the release
-views is ``make check-views`` on the release layout's hand-off views at the same commit (Hand-off views below).
-Every figure names its run, and the read-back is repeated on every new layout.
+The figures come from the release layout. The release run is ``make signoff`` on a clean checkout of the release
+commit, 4797edf. Its whole sign-off run ended with SIGNOFF PASS, and the project's own checks after it passed, the
+read-back of the views (``make check-views``) among them. The read-back figures below are the release run's. We ran
+the read-back's bad inputs (``make check-views-cases``) and the slice script (``make check-views-slices``) on the
+release run's build after it. Every figure names its run, and the read-back is repeated on every new layout.
 
 
 Outline
@@ -177,11 +177,9 @@ most 19 loads on any net (the floorplan check in the release run). Both modes ho
 before the shift starts and no path from it is timed. In shift mode every clock gate is open. The payload contents
 are lost in scan test.
 
-Repair put a clock inverter (CKINVDCx20) and an inverter after it on the scan path from ``u_load.g_port[0].data_q[35]``
-to ``data_q[36]`` in chain 9. The floorplan check as committed takes no clock inverter as part of a chain, so in the
-release run it stopped chain 9 there and failed, and the release run's later checks did not run. We ran the same
-check on the release layout with that cell taken as an inverter, and it traced all 17 chains at the lengths above.
-The scan shift simulation was not run on the release layout.
+Repair put a clock inverter (CKINVDCx20) and an inverter after it on the scan path from
+``u_load.g_port[0].data_q[35]`` to ``data_q[36]`` in chain 9, so a top's own chain tracing must take clock inverters
+as inverters. The scan shift simulation of the release run shifted through all 17 chains of the final netlist.
 
 
 Power
@@ -241,10 +239,9 @@ the checkout, it runs on the floorplan's DEF like this::
     source flow/slices.tcl
 
 ``make check-views-slices`` does the same with ``scripts/views/place_slices.tcl``, writes the result as DEF and
-checks it with the slice band check. In the read-back of the release views it fixed 6,464 flops on the release
-floorplan with no bit absent, in 64 bands of five rows (1.35 um) from y = 16.20 to 102.60 um, and both sessions took
-38 s at four threads. Every one of the 6,464 flops got the place and orientation that it has in the release layout's
-placement.
+checks it with the slice band check. On the release run's floorplan it fixed 6,464 flops with no bit absent, in 64
+bands of five rows (1.35 um) from y = 16.20 to 102.60 um, and both sessions took 21 s at four threads. Every one of
+the 6,464 flops got the place and orientation that it has in the release layout's placement.
 
 
 Hand-off views
@@ -289,8 +286,8 @@ the functional mode holds it low.
 Read-back results
 ~~~~~~~~~~~~~~~~~
 
-In the read-back of the release views, ``make check-views`` passed every check in 7.1 minutes at four threads, and
-``make check-views-cases`` passed all 24 bad inputs in 4.4 minutes. The abstract's size is the die's, all 1,107
+In the release run, ``make check-views`` passed every check, and ``make check-views-cases`` then passed all 24 bad
+inputs in 129 s at four threads. The abstract's size is the die's, all 1,107
 ports are pins on their edges (440 north, 142 west, 405 east, 120 south), ``clk`` is 2.65 um from the corner, each
 rail has 17 M9 shapes and M1 to M9 are obstructed. The GDS has the one top cell ``iex`` with the die's extent and
 no empty cell but ``fakeregfile_32x46``. The netlist has 130 drivers without parasitics, all on outputs that drive
@@ -390,8 +387,4 @@ What was not checked
   16.2 ps more register setup at SS.
 * The read-back did not simulate the netlist or prove it equal to anything. The release run simulated the final
   netlist and proved it equal to the synthesized netlist, with ``scan_en`` at 0 only.
-* The floorplan check failed in the release run at the clock inverter in chain 9 (Scan above), so the release run
-  did not run the scan shift simulation, the four-state reset check, the clock checks or its own read-back of the
-  views. The first three last passed on the first sign-off run's layout, before the scan pin buffers and the present
-  ``scan_en`` tree.
 * Every path through a payload macro rests on its typical-only view, so those slacks and arcs are estimates.

@@ -587,7 +587,5 @@ Status
 RTL freeze is declared at commit 4194943. The last RTL changes before it came from the design review of the five-lane
 changes (cases C1 and C2), not from a run. Later RTL changes need a reason from a report, a review or a failing test.
 
-The block has been routed and signed off in part, as the run records say. The first full sign-off run passed 26
-checks, timing, equivalence, gate simulation, DRC and LVS among them. It failed ``electrical``, where the scan
-enable tree missed the slew limit, which the ECO stage now mends, and ``ir``, where the drop on VDD is 3.86%
-against the 3% limit, worst at a payload macro, so the macro grid is still open.
+The release run, ``make signoff`` on a clean checkout of commit 4797edf, ended with ``SIGNOFF PASS`` and every
+project check passing, so the block is signed off (the run records give the figures).
