@@ -1860,6 +1860,16 @@ package iex_tb_pkg;
       last_lower = value;
       last_upper = value;
 
+      // The high half repeated alone presets {H, 0}
+      // The APB reset cleared the staging register, whichever way the preset ended (review case C4).
+      expect_write(12'h104 + 12'(8 * n), {16'hc0de, new_value[47:32]});
+      model.preset_counter(n, {16'h0, new_value[47:32], 32'h0}, 0);
+      read_counter(n, value);
+      if (value != {16'h0, new_value[47:32], 32'h0}) begin
+        fail($sformatf("counter %0d reads %012h after its high half alone was written again after the APB reset, expected %012h",
+                       n, value, {16'h0, new_value[47:32], 32'h0}));
+      end
+
       // The next preset and read, and counting went on
       preset_counter(n, next_value);
       read_counter(n, value);
