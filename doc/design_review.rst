@@ -175,7 +175,9 @@ reset, and APB accesses served on registered PSEL and PENABLE. The review gave C
        reset clears the staging register.
      - minor
      - The interface description states this outcome. A requester reset with the block abandons its access.
-     - not tested
+     - ``+test=apb_reset`` writes the high half again alone after each of 21 APB resets during a preset and
+       expects ``{H, 0}``, on the RTL and both netlists. A copy of the RTL whose reset keeps the staging
+       register fails it.
    * - C5
      - With each synchronizer input bounded at one ``clk`` period, the acknowledge can miss a ``pclk`` edge, so a
        crossing access can end in cycle 9, not always 8.

@@ -547,7 +547,8 @@ Run                           Content
 ``+test=random``              random operations, operands and source codes at legal distances
 ``+test=core_reset``          core reset alone in mid-traffic, and at each point of a counter handshake
 ``+test=apb_reset``           APB reset alone in mid-traffic, an access right after it ends, and resets of the
-                              minimum two edges in each cycle of a counter preset and of a counter read
+                              minimum two edges in each cycle of a counter preset and of a counter read; after
+                              each reset of a preset, the high half written again alone presets ``{H, 0}``
 ``+test=power_up``            core reset with lane enables at 0 and random initial state
 ``+test=counters``            counter reads and presets across carries, in both half orders, and presets of
                               counters that have long seen no event

@@ -243,8 +243,12 @@ Not checked
 * The payload macro is a black box in the GDS and has a typical-only timing view. Slack through it, its hold
   buffers, the workload power and the IR drop rest on that view and on 2.0 mW a macro, so they are estimates.
 * The drop is static, with ideal supplies at the M9 pins. A top's grid adds its own.
-* Mutant 94 of the counter handshake survives. The specification explains why no legal test reaches it. Case C4 of
-  the design review (a high-half write abandoned by an APB reset) has no test.
+* Mutant 94 of the counter handshake survives. The specification explains why no legal test reaches it.
+* Case C4 of the design review (a high-half write abandoned by an APB reset and repeated alone) had no test in the
+  release run. ``+test=apb_reset`` has checked it since, and passed in the sign-off command's ``bench``,
+  ``coverage``, ``mutants`` (30 of 30, control 19 of 20) and ``gatesim`` (22 of 22, on the release run's
+  netlists) checks. A copy of the RTL whose APB reset keeps the staging register failed it. The whole release
+  run was not repeated for it.
 * ``make signoff`` records its figures with ``--record``, so its ``record`` check compares nothing. CI's partial runs
   compare with ``runs/signoff.csv``.
 * The ECO's own report listed the two slew misses of the first run without failing the stage. The flow does not
