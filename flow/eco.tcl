@@ -116,6 +116,19 @@ if {$changed} {
 }
 summary "after repair"
 
+# Electrical misses left by the repair
+set misses [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+  [sta::max_fanout_violation_count]]
+set channel [open $report a]
+puts $channel "slew, capacitance and fanout misses: [join $misses { }]"
+close $channel
+
 orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_eco.sdc
 write_def $::env(RESULTS_DIR)/5_eco.def
+
+# The stage fails on any electrical miss, after saving its database for a look. Repair once
+# left two scan enable tree inputs over the slew limit, and only the sign-off run stopped on them.
+if {[tcl::mathop::+ {*}$misses] > 0} {
+  error "slew, capacitance and fanout misses after the repair: $misses, listed in $report"
+}
