@@ -8,7 +8,7 @@ and how the block is built is in the Chinle-IEX specification. These notes give 
 clock, time and test the block, and say how we checked each hand-off view.
 
 The figures come from the release layout. The release run is ``make signoff`` on a clean checkout of the release
-commit, 4797edf. Its whole sign-off run ended with SIGNOFF PASS, and the project's own checks after it passed, the
+commit, 9c28270. Its whole sign-off run ended with SIGNOFF PASS, and the project's own checks after it passed, the
 read-back of the views (``make check-views``) among them. The read-back figures below are the release run's. We ran
 the read-back's bad inputs (``make check-views-cases``) and the slice script (``make check-views-slices``) on the
 release run's build after it. Every figure names its run, and the read-back is repeated on every new layout.
@@ -240,7 +240,7 @@ the checkout, it runs on the floorplan's DEF like this::
 
 ``make check-views-slices`` does the same with ``scripts/views/place_slices.tcl``, writes the result as DEF and
 checks it with the slice band check. On the release run's floorplan it fixed 6,464 flops with no bit absent, in 64
-bands of five rows (1.35 um) from y = 16.20 to 102.60 um, and both sessions took 21 s at four threads. Every one of
+bands of five rows (1.35 um) from y = 16.20 to 102.60 um, and both sessions took about 20 s at four threads. Every one of
 the 6,464 flops got the place and orientation that it has in the release layout's placement.
 
 
@@ -286,8 +286,8 @@ the functional mode holds it low.
 Read-back results
 ~~~~~~~~~~~~~~~~~
 
-In the release run, ``make check-views`` passed every check, and ``make check-views-cases`` then passed all 24 bad
-inputs in 129 s at four threads. The abstract's size is the die's, all 1,107
+In the release run, ``make check-views`` passed every check, and on its build ``make check-views-cases`` then
+passed all 24 bad inputs, in about two minutes at four threads. The abstract's size is the die's, all 1,107
 ports are pins on their edges (440 north, 142 west, 405 east, 120 south), ``clk`` is 2.65 um from the corner, each
 rail has 17 M9 shapes and M1 to M9 are obstructed. The GDS has the one top cell ``iex`` with the die's extent and
 no empty cell but ``fakeregfile_32x46``. The netlist has 130 drivers without parasitics, all on outputs that drive

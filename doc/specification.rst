@@ -588,5 +588,5 @@ Status
 RTL freeze is declared at commit 4194943. The last RTL changes before it came from the design review of the five-lane
 changes (cases C1 and C2), not from a run. Later RTL changes need a reason from a report, a review or a failing test.
 
-The release run, ``make signoff`` on a clean checkout of commit 4797edf, ended with ``SIGNOFF PASS`` and every
+The release run, ``make signoff`` on a clean checkout of commit 9c28270, ended with ``SIGNOFF PASS`` and every
 project check passing, so the block is signed off (the run records give the figures).

@@ -27,4 +27,5 @@ Run                    Commit      Stage        WNS     TNS    Hold    Overflow 
 ``release.rst`` second b0bb1e6     sign-off     +28.3   0      +9.5    0         0      12,922
 ``release.rst`` third  7cca06d     stopped      n/a     n/a    n/a     n/a       n/a    n/a
 ``release.rst`` fourth 4797edf     sign-off     +28.3   0      +9.5    0         0      12,922
+``release.rst`` fifth  9c28270     sign-off     +28.3   0      +9.5    0         0      12,922
 =====================  ==========  ===========  ======  =====  ======  ========  =====  ==========

@@ -4,10 +4,11 @@ Release sign-off runs
 The release run is ``make signoff`` on a clean checkout of the release commit, with an empty ``build/``. It
 synthesizes the frozen RTL of 4194943, runs every stage to the GDS and the hand-off views at four threads, runs the
 whole sign-off with ``--record``, and then the project's own checks: the layout checks, equivalence, scan shift,
-four-state reset, the clock tree and the read-back of the views. Four such runs were made. The first failed
+four-state reset, the clock tree and the read-back of the views. Five such runs were made. The first failed
 ``electrical`` and was stopped. The second signed off, but the project's floorplan check that follows failed on a
 fault of its own. We stopped the third, since its checkout lay where the sign-off command could not find the locked
-limits, and CI failed on the same commit. The fourth is the release.
+limits, and CI failed on the same commit. The fourth signed off with every check passing. We then added a bench test
+and a stop to the ECO stage, and the fifth run, on that commit, is the release.
 
 First run, commit 6578e62
 -------------------------
@@ -65,45 +66,58 @@ Fourth run, commit 4797edf
 --------------------------
 
 ``make signoff`` ran in 48 minutes (2,866 s) at four threads, with a clean CI run of the same commit beside it for
-the first 25 minutes. The flow built the layout and the views, and the sign-off command ended after 36 minutes
-with::
+the first 25 minutes. The sign-off command ended after 36 minutes with ``SIGNOFF PASS iex`` (28 passed, the lock
+compared), and every project check after it passed. Setup and hold slack, cell area, wire length, power, the IR
+figures and the DRC markers of its draw equal the second run's, so the flow rebuilt the same layout.
+
+After it, the bench got a test of review case C4 (commit 3386416), and the ECO stage now fails on any slew,
+capacitance or fanout miss that its repair leaves (commit 9c28270), since in the first run only the sign-off command
+had stopped on one. The ECO stage reports ``slew, capacitance and fanout misses: 0 0 0`` on the release layout, and
+the same lines failed with 150,693 slew misses when a session on that layout tightened the slew limit to 100 ps.
+
+Fifth run, commit 9c28270
+-------------------------
+
+``make signoff`` ran in 49 minutes (2,940 s) at four threads, with five sign-off DRC draws of two threads each
+beside it. The flow built the layout and the views, the ECO stage reported no electrical miss, and the sign-off
+command ended with::
 
     SIGNOFF PASS iex: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Its figures are in ``runs/signoff.csv``, written by ``--record``. Setup and hold slack, cell area, wire length,
-power, the IR figures and the DRC markers of the release draw equal the second run's, so the flow rebuilt the same
-layout. The report's summary, by the time each check ended::
+Its figures are in ``runs/signoff.csv``, written by ``--record``. The final DEF is the fourth run's byte for byte,
+and the GDS holds the same layout (KLayout's layout comparison), so the figures below hold for both runs. The
+report's summary, by the time each check ended::
 
-    PASS  lock         2 of 2 items passed, 0 s
-    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 31 s
-    PASS  size         2 of 2 items passed, 36 s
-    PASS  grid         7 of 7 items passed, 42 s
-    PASS  structure    6 of 6 items passed, 46 s
-    PASS  design       14 of 14 items passed, 51 s
-    PASS  crossings    7 of 7 items passed, 156 s
-    PASS  lvs          7 of 7 items passed, 267 s
-    PASS  macros       7 of 7 items passed, 552 s
-    PASS  coverage     3 of 3 items passed, 663 s
-    PASS  equiv        6 of 6 items passed, 768 s
-    PASS  bench        15 of 15 items passed, 994 s
-    PASS  rtl          6 of 6 items passed, 996 s
-    PASS  routing      6 of 6 items passed, 1134 s
-    PASS  electrical   13 of 13 items passed, 1296 s
-    PASS  parasitics   3 of 3 items passed, 1298 s
-    PASS  slack        36 of 36 items passed, 1299 s
-    PASS  corners      11 of 11 items passed, 1299 s
-    PASS  power        4 of 4 items passed, 1559 s
-    PASS  ir           2 of 2 items passed, 1776 s
-    PASS  gatesim      22 of 22 items passed, 1952 s
-    PASS  drc          3 of 3 items passed, 1970 s
-    PASS  mutants      2 of 2 items passed, 2058 s
-    PASS  clocks       16 of 16 items passed, 2180 s
-    PASS  constrained  19 of 19 items passed, 2180 s
-    PASS  exceptions   3 of 3 items passed, 2180 s
-    PASS  sdc          21 of 21 items passed, 2181 s
+    PASS  placement    4 of 4 items passed, 32 s
+    PASS  design       14 of 14 items passed, 38 s
+    PASS  size         2 of 2 items passed, 39 s
+    PASS  grid         7 of 7 items passed, 50 s
+    PASS  structure    6 of 6 items passed, 51 s
+    PASS  crossings    7 of 7 items passed, 172 s
+    PASS  lvs          7 of 7 items passed, 229 s
+    PASS  equiv        6 of 6 items passed, 390 s
+    PASS  rtl          6 of 6 items passed, 709 s
+    PASS  bench        15 of 15 items passed, 730 s
+    PASS  macros       7 of 7 items passed, 730 s
+    PASS  coverage     3 of 3 items passed, 790 s
+    PASS  electrical   13 of 13 items passed, 897 s
+    PASS  parasitics   3 of 3 items passed, 902 s
+    PASS  slack        36 of 36 items passed, 904 s
+    PASS  corners      11 of 11 items passed, 904 s
+    PASS  routing      6 of 6 items passed, 1711 s
+    PASS  exceptions   3 of 3 items passed, 1839 s
+    PASS  clocks       16 of 16 items passed, 1840 s
+    PASS  constrained  19 of 19 items passed, 1840 s
+    PASS  sdc          21 of 21 items passed, 1840 s
+    PASS  gatesim      22 of 22 items passed, 2043 s
+    PASS  drc          3 of 3 items passed, 2071 s
+    PASS  mutants      2 of 2 items passed, 2113 s
+    PASS  power        4 of 4 items passed, 2159 s
+    PASS  ir           2 of 2 items passed, 2239 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        4 of 4 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -230,9 +244,9 @@ clock, ``func`` and ``shift``   ``clk`` insertion 319.0 ps at SS and 191.5 ps at
                                 registers within 13.6 and 7.5 ps of the mean, ``pclk`` 133.3 and 80.8 ps
 views                           LEF, GDS, netlist with parasitics in both modes at SS and FF, and Liberty at SS and
                                 FF read back, worst slack +23.7 ps setup and +2.9 ps hold (``doc/integration.rst``)
-slice script and view cases     ``make check-views-slices`` (6,464 flops placed in their bands, 21 s) and
-                                ``make check-views-cases`` (24 of 24 bad inputs failed as they should, 129 s), run
-                                on the release run's build after it, since ``make signoff`` does not run them
+slice script and view cases     ``make check-views-slices`` (6,464 flops placed in their bands) and
+                                ``make check-views-cases`` (24 of 24 bad inputs failed as they should), 149 s
+                                together on the release run's build after it, since ``make signoff`` runs neither
 ==============================  ===================================================================================
 
 Not checked
@@ -244,12 +258,7 @@ Not checked
   buffers, the workload power and the IR drop rest on that view and on 2.0 mW a macro, so they are estimates.
 * The drop is static, with ideal supplies at the M9 pins. A top's grid adds its own.
 * Mutant 94 of the counter handshake survives. The specification explains why no legal test reaches it.
-* Case C4 of the design review (a high-half write abandoned by an APB reset and repeated alone) had no test in the
-  release run. ``+test=apb_reset`` has checked it since, and passed in the sign-off command's ``bench``,
-  ``coverage``, ``mutants`` (30 of 30, control 19 of 20) and ``gatesim`` (22 of 22, on the release run's
-  netlists) checks. A copy of the RTL whose APB reset keeps the staging register failed it. The whole release
-  run was not repeated for it.
 * ``make signoff`` records its figures with ``--record``, so its ``record`` check compares nothing. CI's partial runs
   compare with ``runs/signoff.csv``.
-* The ECO's own report listed the two slew misses of the first run without failing the stage. The flow does not
-  stop on a slew miss, and only the sign-off command caught it.
+* The ECO stage's stop on electrical misses was seen to fail only in a session with a tightened slew limit, not in
+  a flow run.
