@@ -172,51 +172,71 @@ DRC draws
 ---------
 
 The ``drc`` check runs the kit's deck on 50 of the die's 247 windows, a grid of 19 by 13 windows of about 9.8 by
-9.7 um. Beside the release run's own draw we ran four other draws with ``--seed`` 1 to 4 on the release run's GDS,
-each to its own ``--out`` and at three threads, in 11 minutes each. The same draws on the second run's GDS had given
-the same marker counts. Windows are given as (column, row) from the south-west corner.
+9.7 um. Windows are given as (column, row) from the south-west corner, placed on the grid by
+``scripts/drc/windows.py`` from the clips that each draw writes. The release run's own draw took these::
 
-=========  ======  ==========  ===========================================================================
-Draw       Result  Markers     Windows
-=========  ======  ==========  ===========================================================================
-release    pass    72,161      (10,0) (2,1) (3,1) (5,1) (9,1) (15,1) (8,2) (12,2) (13,2) (1,3) (3,3) (5,3)
-                               (18,3) (1,4) (3,4) (4,4) (5,4) (8,4) (18,4) (1,5) (3,5) (4,5) (17,5) (3,6)
-                               (7,6) (9,6) (14,6) (15,6) (4,7) (8,7) (12,7) (18,7) (2,8) (6,8) (12,8) (17,8)
-                               (7,9) (8,9) (9,9) (14,9) (17,9) (0,10) (1,10) (3,10) (7,10) (15,10) (4,11)
-                               (1,12) (2,12) (7,12)
-seed 1     pass    75,780      (16,0) (1,1) (4,1) (8,1) (2,2) (16,2) (1,3) (4,3) (8,3) (11,3) (12,3) (14,3)
-                               (15,3) (18,3) (11,4) (4,5) (6,5) (10,5) (13,5) (2,6) (8,6) (14,6) (2,7) (3,7)
-                               (8,7) (9,7) (16,7) (1,8) (2,8) (4,8) (7,8) (9,8) (13,8) (14,8) (15,8) (0,9)
-                               (2,9) (13,9) (14,9) (15,9) (0,10) (2,10) (4,10) (7,10) (9,10) (10,10) (1,11)
-                               (4,11) (7,11) (3,12)
-seed 2     pass    73,612      (6,0) (11,0) (4,1) (8,1) (10,1) (11,1) (16,1) (17,1) (3,2) (6,2) (9,2) (10,2)
-                               (11,3) (17,3) (0,4) (3,4) (6,4) (10,4) (16,4) (2,5) (6,5) (8,5) (14,5) (2,6)
-                               (6,6) (9,6) (14,6) (4,7) (5,7) (6,7) (7,7) (8,7) (10,7) (11,7) (14,7) (1,8)
-                               (6,8) (7,8) (17,8) (18,8) (0,9) (2,9) (5,9) (9,9) (12,9) (14,9) (3,10) (4,10)
-                               (5,10) (10,10)
-seed 3     pass    72,566      (7,0) (15,0) (16,0) (0,1) (2,1) (9,1) (13,1) (6,2) (14,2) (18,2) (5,3) (8,3)
-                               (10,3) (14,3) (1,4) (2,4) (7,4) (10,4) (11,4) (0,5) (2,5) (7,5) (8,5) (11,5)
-                               (13,5) (14,5) (1,6) (1,7) (4,7) (6,7) (9,7) (11,7) (15,7) (0,8) (2,8) (4,8)
-                               (7,8) (9,8) (10,8) (13,8) (4,9) (6,9) (8,9) (11,9) (18,9) (2,10) (2,11) (1,12)
-                               (3,12) (7,12)
-seed 4     pass    74,053      (1,0) (10,0) (14,0) (1,1) (8,1) (9,1) (1,2) (10,2) (4,3) (10,3) (14,3) (1,4)
-                               (4,4) (5,4) (10,4) (11,4) (13,4) (15,4) (3,5) (6,5) (7,5) (10,5) (14,5) (1,6)
-                               (4,6) (7,6) (14,6) (17,6) (9,7) (11,7) (13,7) (17,7) (0,8) (3,8) (5,8) (9,8)
-                               (14,8) (1,9) (3,9) (13,9) (15,9) (17,9) (1,10) (7,10) (9,10) (0,11) (5,11)
-                               (8,11) (1,12) (3,12)
-=========  ======  ==========  ===========================================================================
+    (10,0) (2,1) (3,1) (5,1) (9,1) (15,1) (8,2) (12,2) (13,2) (1,3) (3,3) (5,3) (18,3) (1,4) (3,4) (4,4) (5,4)
+    (8,4) (18,4) (1,5) (3,5) (4,5) (17,5) (3,6) (7,6) (9,6) (14,6) (15,6) (4,7) (8,7) (12,7) (18,7) (2,8) (6,8)
+    (12,8) (17,8) (7,9) (8,9) (9,9) (14,9) (17,9) (0,10) (1,10) (3,10) (7,10) (4,11) (15,11) (1,12) (2,12) (7,12)
 
-Every draw found no marker outside the rules that stock blocks break too, which the check does not judge: via
-enclosures on M3 to M8 (``V2.M3.AUX.2`` to ``V7.M8.AUX.2``), M4 and M5 spacing and width at line ends, and gate,
-local-interconnect and cut rules inside the cells. ``V7.M8.AUX.2`` doubled against the first sign-off run (30,105
-against 14,724 on the same 50 windows), because M8 has twice as many straps and so twice as many V7 arrays. It is
-one of the stock rules. The windows were mapped to the grid from the cell shapes in each window's GDS.
+To reach the rest of the die, we ran the check again on the release layout's GDS with ``--seed`` 1 to 24, each to
+its own ``--out`` at two or three threads, 11 to 16 minutes a draw. The same seeds 1 to 4 on the second run's GDS had
+given the same marker counts. The draws grew slowly over the macro row, so we then probed seeds 25 to 99 (all but
+28, which a probe skipped): a probe started the check, placed its 50 clips once they were written, about 100 s in,
+and was stopped unless a clip held a window that no draw had reached. Seeds 29, 30, 33, 37, 38, 53 and 58 did, and ran to the end (seed 30 only because
+the probe's list of undrawn windows was not updated in time).
 
-The five draws cover 157 of the 247 windows. None of them lies over the upper two rows of the macro row (rows 11 and
-12 east of column 8), where most of the new macro grid is, and the windows that reach the macro row's south edge
-hold only its first straps. We therefore ran the kit's deck, as the flow installs it, on the macro row alone.
-KLayout clipped the second run's GDS, whose layout the release run rebuilt, to x 84 to 186.2 um and y 100 to
-125.8 um and flattened it, and the deck ran on that clip with two threads in 11 minutes::
+=========  ======  =======  ===  =======  ============================================================
+Draw       Result  Markers  New  Covered  New windows
+=========  ======  =======  ===  =======  ============================================================
+release    pass     72,161   50       50  all 50
+seed 1     pass     75,780   40       90  40 windows
+seed 2     pass     73,612   29      119  29 windows
+seed 3     pass     72,566   22      141  22 windows
+seed 4     pass     74,053   16      157  16 windows
+seed 5     pass     74,906   14      171  14 windows
+seed 6     pass     76,955    8      179  (7,1) (0,3) (9,4) (18,5) (11,6) (16,9) (13,10) (17,11)
+seed 7     pass     72,556    8      187  (0,0) (8,0) (5,2) (17,2) (13,3) (10,6) (8,10) (4,12)
+seed 8     pass     72,652   12      199  (2,0) (12,1) (14,1) (2,3) (9,3) (14,4) (5,5) (9,5) (16,6)
+                                          (6,10) (3,11) (6,11)
+seed 9     pass     77,049    1      200  (12,5)
+seed 10    pass     73,851    7      207  (9,0) (13,0) (7,2) (12,4) (13,6) (13,11) (6,12)
+seed 11    pass     72,996    4      211  (12,0) (7,3) (18,10) (5,12)
+seed 12    pass     69,724    3      214  (12,6) (18,6) (13,12)
+seed 13    pass     72,844    1      215  (16,8)
+seed 14    pass     73,444    1      216  (8,12)
+seed 15    pass     74,418    1      217  (16,3)
+seed 16    pass     75,374    0      217  none
+seed 17    pass     73,737    2      219  (0,2) (14,10)
+seed 18    pass     73,634    3      222  (4,0) (5,0) (9,12)
+seed 19    pass     74,919    2      224  (16,10) (17,10)
+seed 20    pass     71,971    1      225  (15,12)
+seed 21    pass     73,346    1      226  (17,4)
+seed 22    pass     72,729    1      227  (15,10)
+seed 23    pass     71,550    3      230  (18,0) (18,1) (12,10)
+seed 24    pass     71,053    1      231  (17,0)
+seed 29    pass     74,236    2      233  (0,7) (11,10)
+seed 30    pass     75,199    0      233  none
+seed 33    pass     72,248    3      236  (9,11) (11,12) (17,12)
+seed 37    pass     73,233    1      237  (0,12)
+seed 38    pass     71,505    1      238  (14,12)
+seed 53    pass     69,808    1      239  (18,11)
+seed 58    pass     72,213    1      240  (11,11)
+=========  ======  =======  ===  =======  ============================================================
+
+Every draw passed. None found a marker outside the rules that stock blocks break too, which the check counts but
+does not judge. Across all 32 draws those were 15 rules: via enclosures ``V2.M3.AUX.2``, ``V4.M5.AUX.2``,
+``V5.M6.AUX.2``, ``V6.M7.AUX.2`` and ``V7.M8.AUX.2``, line-end spacing ``M4.S.3``, ``M4.S.4``, ``M4.S.5`` and
+``M5.S.5``, and ``M1.S.2``, ``LIG.S.4-5``, ``LIG.LISD.S.7``, ``V0.S.1``, ``GATE.S.1`` and ``GATE.ACTIVE.S.4`` inside
+the cells. ``V7.M8.AUX.2`` doubled against the first sign-off run (30,105 against 14,724 on the release draw's 50
+windows), because M8 has twice as many straps and so twice as many V7 arrays.
+
+The draws cover 240 of the 247 windows. The seven that no draw reached, (10,11) (12,11) (14,11) (16,11) (10,12)
+(16,12) and (18,12), all lie over the upper part of the macro row, where the macro grid is. The draw does not seem
+to be even: an even draw of 50 would miss a given window in all 99 draws, the 74 probes included, with a chance of
+about one in five billion. We therefore also ran the kit's deck, as the flow installs it, on the macro row alone.
+KLayout clipped the second run's GDS, whose layout the release run rebuilt, to x 84 to 186.2 um and y 100 to 125.8
+um and flattened it, and the deck ran on that clip with two threads in 11 minutes::
 
     klayout -b -r asap7.lydrc -rd in_gds=macro_row.gds -rd report_file=macro_row.lyrdb
 
@@ -252,8 +272,8 @@ slice script and view cases     ``make check-views-slices`` (6,464 flops placed 
 Not checked
 -----------
 
-* The sign-off DRC on the 90 windows that no draw reached. The upper part of the macro row had only the clip run
-  beside it (DRC draws above).
+* The sign-off DRC on the seven windows over the macro row that no draw reached. They had only the clip run of the
+  kit's deck (DRC draws above).
 * The payload macro is a black box in the GDS and has a typical-only timing view. Slack through it, its hold
   buffers, the workload power and the IR drop rest on that view and on 2.0 mW a macro, so they are estimates.
 * The drop is static, with ideal supplies at the M9 pins. A top's grid adds its own.
