@@ -87,3 +87,10 @@ max = 7
 [[goal]]
 figure = "die_area_um2"
 max = 23434
+
+# Release 1.1: standard-cell power of the workload at TT, the payload macros' estimate left
+# out; 10% below the 28.16 mW of release 1.0
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 25.3
