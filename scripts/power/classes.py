@@ -13,6 +13,7 @@ CLASSES = [
     ("registers", "registers"),
     ("logic", "logic from synthesis"),
     ("rebuffer", "setup-repair buffers"),
+    ("electrical", "slew-repair buffers"),
     ("clock", "clock tree buffers"),
     ("hold", "hold buffers"),
     ("ports", "port buffers"),
@@ -36,7 +37,9 @@ def classify(instance, cell):
         return "hold"
     if instance.startswith("rebuffer"):
         return "rebuffer"
-    if re.match(r"(input|output)\d+$", instance) or instance.startswith(("scan_port", "load_slew")):
+    if instance.startswith(("load_slew", "wire", "split", "max_cap", "max_length")):
+        return "electrical"
+    if re.match(r"(input|output)\d+$", instance) or instance.startswith(("scan_in_buffer", "scan_out_buffer")):
         return "ports"
     if instance.startswith("scan_enable_tree"):
         return "scan_enable"
