@@ -54,8 +54,21 @@ FLOW_MAKE = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
             OPENROAD_EXE=$(LAYOUT_TOOL) \
             NUM_CORES=$(NUM_CORES) \
             DONT_USE_CELLS="$(DONT_USE)" \
+            WORKLOAD_VCD=$(WORKLOAD_VCD) LAYOUT_TOOL_HOOK=$(LAYOUT_TOOL_HOOK) \
             $(FLOW_OVERRIDES) \
             -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# Workload waves for the layout steps
+# The layout tool prices the power of the bench's workload run while it places and repairs.
+# The simulator writes the run's waves from the RTL, and each layout hook reads the ports' part
+# through tools/layout_power.tcl, since the setting lasts one session.
+WORKLOAD_VCD = $(CURDIR)/$(BUILD)/power/workload.vcd
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+RUN_WORKLOAD = $(SIMULATOR) sim --threads $(NUM_CORES) --build-threads $(NUM_CORES) --seed 1 --timescale 1ns/1ps \
+               $(RTL_FILES) $(BENCH_FILES) model/cells/ICGx1_ASAP7_75t_L.sv model/macros/fakeregfile_32x46.sv \
+               --top iex_tb +test=workload -vcd $(WORKLOAD_VCD) > $(BUILD)/power/workload.log 2>&1 \
+               || { tail -20 $(BUILD)/power/workload.log; exit 1; }
+LAYOUT_TOOL_HOOK = $(CURDIR)/tools/layout_power.tcl
 
 # Hold repair of the ECO
 # By default the layout tool's hold repair also pads ends that already meet the margin, which
