@@ -119,13 +119,28 @@ module iex_lane
 
   always_ff @(posedge pl_clk) begin
     pl_op <= read_op;
-    pl_imm <= read_imm;
     pl_src1_tag <= read_src1_tag;
     pl_src2_tag <= read_src2_tag;
     pl_dst_tag <= read_dst_tag;
     pl_rob <= read_rob;
     pl_select1 <= select1;
     pl_select2 <= select2;
+  end
+
+  // PL immediate register
+  // The immediate loads only for an operation that takes it as operand 2, under a gate of its own,
+  // since RR reads it under that flag alone.
+  logic pl_imm_clk;
+
+  iex_clock_gate u_pl_imm_gate (
+    .clk(clk),
+    .enable(read_valid & read_op[FLAG_IMM2]),
+    .test_enable(scan_en),
+    .gated_clk(pl_imm_clk)
+  );
+
+  always_ff @(posedge pl_imm_clk) begin
+    pl_imm <= read_imm;
   end
 
   // RR stage: operand values
@@ -532,11 +547,6 @@ module iex_lane
     ex1_select_shift_left <= select_shift_left;
     ex1_select_condition <= select_condition;
     ex1_extend_word <= extend_word;
-    ex1_distance_fine <= distance_fine;
-    ex1_distance_middle <= distance_middle;
-    ex1_distance_coarse <= distance_coarse;
-    ex1_shift_operand <= shift_operand;
-    ex1_shift_fill <= shift_fill;
     ex1_compare_equal <= compare_equal;
     ex1_compare_unsigned <= compare_unsigned;
     ex1_compare_negate <= compare_negate;
@@ -544,6 +554,26 @@ module iex_lane
     ex1_write <= rr_write;
     ex1_dst_tag <= rr_dst_tag;
     ex1_rob <= rr_rob;
+  end
+
+  // EX1 shift register
+  // The shift operand, fill and distance load only for a shift, under a gate of their own, since
+  // EX2 masks the shifter's result for every other operation.
+  logic ex1_shift_clk;
+
+  iex_clock_gate u_ex1_shift_gate (
+    .clk(clk),
+    .enable(rr_valid & (select_shift_right | select_shift_left)),
+    .test_enable(scan_en),
+    .gated_clk(ex1_shift_clk)
+  );
+
+  always_ff @(posedge ex1_shift_clk) begin
+    ex1_distance_fine <= distance_fine;
+    ex1_distance_middle <= distance_middle;
+    ex1_distance_coarse <= distance_coarse;
+    ex1_shift_operand <= shift_operand;
+    ex1_shift_fill <= shift_fill;
   end
 
   // EX2 stage
