@@ -35,19 +35,25 @@ endef
 
 FLOW_SETTINGS = flow/config.mk tools/flow.mk
 FLOORPLAN_SCRIPTS = $(addprefix flow/,floorplan.tcl layout_plan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
-PLACE_SCRIPTS = $(addprefix flow/,layout_plan.tcl slices.tcl scan_stitch.tcl place_repair.tcl report_timing.tcl)
-CTS_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/report_timing.tcl
-ROUTE_SCRIPTS = flow/route.tcl flow/report_timing.tcl
-ECO_SCRIPTS = flow/eco.tcl
+PLACE_SCRIPTS = $(addprefix flow/,layout_plan.tcl slices.tcl scan_stitch.tcl place_repair.tcl report_timing.tcl) \
+                tools/layout_power.tcl
+CTS_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/report_timing.tcl tools/layout_power.tcl
+ROUTE_SCRIPTS = flow/route.tcl flow/report_timing.tcl tools/layout_power.tcl
+ECO_SCRIPTS = flow/eco.tcl tools/layout_power.tcl
 FINAL_SCRIPTS = flow/route_final.tcl flow/route_report.tcl
 VIEW_SCRIPTS = flow/views.tcl
 
 $(eval $(call stamp,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk,NUM_LANES=$(NUM_LANES)))
 $(eval $(call stamp,floorplan,$(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_SETTINGS) $(FLOORPLAN_SCRIPTS)))
-$(eval $(call stamp,place,$(BUILD)/floorplan/iex_floorplan.odb $(FLOW_SETTINGS) $(PLACE_SCRIPTS)))
-$(eval $(call stamp,cts,$(BUILD)/place/iex_place.odb $(FUNC_SDC) $(FLOW_SETTINGS) $(CTS_SCRIPTS)))
-$(eval $(call stamp,route,$(BUILD)/cts/iex_cts.odb $(FLOW_SETTINGS) $(ROUTE_SCRIPTS)))
-$(eval $(call stamp,eco,$(BUILD)/route/iex_route.odb $(FUNC_SDC) $(FLOW_SETTINGS) $(ECO_SCRIPTS)))
+$(eval $(call stamp,workload,$(RTL_FILES) $(BENCH_FILES) model/cells/ICGx1_ASAP7_75t_L.sv \
+  model/macros/fakeregfile_32x46.sv tools/flow.mk))
+$(eval $(call stamp,place,$(BUILD)/floorplan/iex_floorplan.odb $(STAMP_DIR)/workload.sha $(FLOW_SETTINGS) \
+  $(PLACE_SCRIPTS)))
+$(eval $(call stamp,cts,$(BUILD)/place/iex_place.odb $(FUNC_SDC) $(STAMP_DIR)/workload.sha $(FLOW_SETTINGS) \
+  $(CTS_SCRIPTS)))
+$(eval $(call stamp,route,$(BUILD)/cts/iex_cts.odb $(STAMP_DIR)/workload.sha $(FLOW_SETTINGS) $(ROUTE_SCRIPTS)))
+$(eval $(call stamp,eco,$(BUILD)/route/iex_route.odb $(FUNC_SDC) $(STAMP_DIR)/workload.sha $(FLOW_SETTINGS) \
+  $(ECO_SCRIPTS)))
 $(eval $(call stamp,final,$(BUILD)/eco/iex_eco.odb $(FLOW_SETTINGS) $(FINAL_SCRIPTS)))
 $(eval $(call stamp,gds,$(BUILD)/final/iex_final.def $(FLOW_SETTINGS)))
 $(eval $(call stamp,views,$(BUILD)/final/iex_final.odb $(BUILD)/final/iex_final.gds $(FUNC_SDC) $(SHIFT_SDC) \
@@ -60,6 +66,12 @@ $(BUILD)/cts/iex_cts.odb: $(BUILD)/cts/iex_cts.def
 $(BUILD)/route/iex_route.odb: $(BUILD)/route/iex_route.def
 $(BUILD)/eco/iex_eco.odb: $(BUILD)/eco/iex_eco.def
 $(BUILD)/final/iex_final.odb: $(BUILD)/final/iex_final.def
+
+# Waves of the workload run, which the layout steps price
+$(WORKLOAD_VCD): $(STAMP_DIR)/workload.sha
+	mkdir -p $(@D)
+	$(RUN_WORKLOAD)
+	tail -3 $(BUILD)/power/workload.log
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -82,7 +94,7 @@ $(BUILD)/floorplan/iex_floorplan.def: $(STAMP_DIR)/floorplan.sha
 # Placement: global placement, repair and detailed placement, then timing at SS
 place: $(BUILD)/place/iex_place.def
 
-$(BUILD)/place/iex_place.def: $(STAMP_DIR)/place.sha
+$(BUILD)/place/iex_place.def: $(STAMP_DIR)/place.sha | $(WORKLOAD_VCD)
 	mkdir -p $(@D) $(REPORT_DIR)
 	$(FLOW_MAKE) do-place
 	$(call save_stage,3_place,place)
@@ -91,7 +103,7 @@ $(BUILD)/place/iex_place.def: $(STAMP_DIR)/place.sha
 # Clock tree, with setup and hold repair at both corners on the constraints read again
 cts: $(BUILD)/cts/iex_cts.def
 
-$(BUILD)/cts/iex_cts.def: $(STAMP_DIR)/cts.sha
+$(BUILD)/cts/iex_cts.def: $(STAMP_DIR)/cts.sha | $(WORKLOAD_VCD)
 	mkdir -p $(@D) $(REPORT_DIR)
 	$(FLOW_MAKE) do-cts
 	$(call save_stage,4_cts,cts)
@@ -100,7 +112,7 @@ $(BUILD)/cts/iex_cts.def: $(STAMP_DIR)/cts.sha
 # Global routing with repair on its parasitics, detailed routing and filler cells
 route: $(BUILD)/route/iex_route.def
 
-$(BUILD)/route/iex_route.def: $(STAMP_DIR)/route.sha
+$(BUILD)/route/iex_route.def: $(STAMP_DIR)/route.sha | $(WORKLOAD_VCD)
 	mkdir -p $(@D) $(REPORT_DIR)
 	$(FLOW_MAKE) do-route
 	$(call save_stage,5_route,route)
@@ -109,7 +121,7 @@ $(BUILD)/route/iex_route.def: $(STAMP_DIR)/route.sha
 # Repair on extracted parasitics of the routed layout, then routing of what changed
 eco: $(BUILD)/eco/iex_eco.def
 
-$(BUILD)/eco/iex_eco.def: $(STAMP_DIR)/eco.sha
+$(BUILD)/eco/iex_eco.def: $(STAMP_DIR)/eco.sha | $(WORKLOAD_VCD)
 	mkdir -p $(@D) $(REPORT_DIR)
 	$(call LAYOUT_RUN,flow/eco.tcl) REPORT=$(CURDIR)/$(REPORT_DIR)/eco.rpt ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)"
 	cp $(FLOW_RESULTS)/5_eco.odb $(BUILD)/eco/iex_eco.odb

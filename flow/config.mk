@@ -70,7 +70,9 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75
 export CONSTRAINTS_FUNC = $(PROJECT_ROOT)/constraints/iex_func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# The flow's hold slack on the routed layout of release 1.0 read at most 5.0 ps above sign-off's at
+# the endpoints under 40 ps (runs/power.rst), so repairs keep that margin and no more.
+export HOLD_SLACK_MARGIN = 5
 
 # Routing
 # The clock nets that drive only clock buffers route on M5 to M7, set by the hook before

@@ -1,3 +1,8 @@
+# Workload power pricing of the layout tool
+if {[info exists ::env(LAYOUT_TOOL_HOOK)]} {
+  source $::env(LAYOUT_TOOL_HOOK)
+}
+
 # Clock tree preparation, run before the tree is built
 
 set block [ord::get_db_block]

@@ -1,3 +1,8 @@
+# Workload power pricing of the layout tool
+if {[info exists ::env(LAYOUT_TOOL_HOOK)]} {
+  source $::env(LAYOUT_TOOL_HOOK)
+}
+
 # Datapath flops fixed in their bit-slice bands, in bit order, before global
 # placement. Each group of columns (load, register file, operands, lanes, results)
 # gets a share of the core width in proportion to the area of its flops and of the
