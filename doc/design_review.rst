@@ -97,7 +97,8 @@ names are runs of the flow or the project's own checks.
        happen to overlap. Cells and macros have no path to the M9 supply pins, and the grid check fails.
      - serious
      - Vertical M7 straps join M6 to M8, with the via cut pitches that the kit requires.
-     - sign-off grid and IR checks (first full pass), with 2.0 mW per macro and a 3% limit. The first full pass has
+     - sign-off grid and IR checks (first full pass), with each macro at its Liberty's 4.8 mW and the 2.0 mW that the
+       limits add, and a 3% limit. The first full pass has
        not run yet.
    * - R12
      - Each macro has all its pins on one long edge, which faces sideways when the macro stands upright. Four pairs

@@ -186,8 +186,8 @@ Power
 -----
 
 The workload run of the testbench (``+test=workload``) draws 96.0 mW at TT in the functional mode, in the release
-run. The ten payload macros count for what their Liberty and the sign-off configuration's 2.0 mW each give, so the
-total is an estimate.
+run. The ten payload macros count 6.8 mW each, the 4.8 mW of their typical Liberty and the 2.0 mW that the
+specification's limits add, so the total is an estimate.
 
 The specification gives the block 3% of static IR drop per rail, measured with ideal supplies at its M9 pins. The
 top's grid drops further before those pins, and that drop adds to the block's, so the core budgets for the sum.
@@ -209,8 +209,8 @@ Payload macros
 Each lane has two ``fakeregfile_32x46`` macros of the kit. Their Liberty view is typical only, and both corners read
 it with 10% derates either way, so every timing figure on a path through a macro is an estimate. The kit draws them
 as an abstract only, so the GDS holds an empty cell ``fakeregfile_32x46`` in their place, which a real memory must
-replace before tape-out. Their power is the 2.0 mW per macro that the specification assumes, so the power and IR
-figures are estimates too.
+replace before tape-out. Power and IR take each at 6.8 mW, its typical Liberty's 4.8 mW and the 2.0 mW that the
+specification adds, so the power and IR figures are estimates too.
 
 
 Slice placement script

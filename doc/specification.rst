@@ -281,6 +281,11 @@ register-file entries, the read-tag predecode, the pipeline data registers of ea
 the counters are gated by their valid bits or events, and a disabled lane's gates stay closed. The pipeline valid
 bits and the cycle counter are on the free clock.
 
+Two registers of each lane have a finer gate, because the power report of release 1.0 showed them loading on every
+valid cycle while few operations read them. The EX1 shift register (shift operand, fill and the three distance
+digits, 77 flops) loads only for a shift, since EX2 masks the shifter's result for every other operation. The PL
+immediate (32 flops) loads only for an operation that takes it as operand 2, the only case in which RR reads it.
+
 A synchronous reset needs a clock edge. Every gate that feeds flops with a reset, which are the result port
 registers and the counters, is therefore forced open while the core reset is asserted, whatever the valid bits and
 lane enables say. Without that, a lane whose gates are closed would keep random power-up result data through a
@@ -365,8 +370,14 @@ After the tree, every net of the buffer tree above the clock gates that drives n
 of double spacing, which halves the trunk's coupling. Its width stays the layer's own, because the kit's width
 tables on M2 to M7 allow no width between one and five times the least and the router drops a wider rule. These
 root nets route on M5 to M7. The constraints are then read again, because the port budgets count from the tree's
-mean arrival, and setup and hold are repaired at both corners with 10 ps of hold margin. We do not start with a
+mean arrival, and setup and hold are repaired at both corners with 5 ps of hold margin. We do not start with a
 hand-built trunk, because the tree builder does not balance gated branches below a trunk that it did not build.
+
+The hold margin is the largest difference that we measured between the flow's hold slack and sign-off's on one routed
+layout, over the endpoints within 40 ps of a miss (power record, Hold buffers). Hold repair may use the kit's delay
+cells (HB1 to HB4), which the platform otherwise bars, because they give a buffer's delay at a fifth of its internal
+energy. In the ECO on the routed layout, flops with over 20 ps of setup slack on their input and output take the RVT
+twin, and cells on paths with setup slack are sized down or moved to a higher threshold voltage, keeping 5 ps.
 
 The first routed run moved 132 clock gates and gave the root rule to 68 nets. Its tree figures, from the layout
 tool's timing with extracted parasitics, are the same in both modes:
@@ -526,10 +537,12 @@ Clock insertion and skew. The estimate was about 70 ps of buffered M5 wire from 
 the loop's margin is not spent on skew between distant registers.
 
 IR drop. The limit is 3% of the supply per rail, which the sign-off analysis takes at 0.7 V and TT, so 21 mV. The
-block is one level, so all of it is the block's share, and the chip's grid above M9 needs its own. Each macro draws
-2.0 mW, about 2.9 mA. With the workload run's activity, the first grid gave 27.0 mV (3.86%) on VDD at a payload macro.
-The macro grid and the denser M8 and M9 above took that to 7.6 mV (1.08%) on VDD and 9.3 mV (1.32%) on VSS in the
-release run. The macro's power is the figure that the specification gives, not a model's, so these are estimates.
+block is one level, so all of it is the block's share, and the chip's grid above M9 needs its own. The sign-off
+power and IR runs take each macro at 6.8 mW, about 9.7 mA: the 4.8 mW of its typical Liberty (4.6 mW internal,
+0.13 mW leakage) and the 2.0 mW that the specification's limits add to it. Against a macro of 2.0 mW alone, the IR
+figures are therefore conservative. With the workload run's activity, the first grid gave 27.0 mV (3.86%) on VDD at a
+payload macro. The macro grid and the denser M8 and M9 above took that to 7.6 mV (1.08%) on VDD and 9.3 mV (1.32%)
+on VSS in the release 1.0 run. The macro's power is not a model's, so these are estimates.
 
 Verification
 ------------

@@ -9,8 +9,13 @@ with its cause and outcome is in the file named in the first column. ``signoff.c
 command (``signoff run signoff/iex.toml --record``) with the main figures of the last whole run, which later runs
 are held to. ``hold.rst`` says where the hold buffers of the third routed run sit and why.
 
+The column Short counts the gcell edges that global routing left with more wires than real tracks, which detailed
+routing cannot finish. Global routing also reports tracks over the capacity that the 25% layer adjustment leaves,
+a figure of congestion in the thousands on every routed layout, which ``ir.rst`` and ``power.rst`` give and
+``scripts/route/congestion.py`` prints for a build.
+
 =====================  ==========  ===========  ======  =====  ======  ========  =====  ==========
-Run                    Commit      Stage        WNS     TNS    Hold    Overflow  DRC    Area (um2)
+Run                    Commit      Stage        WNS     TNS    Hold    Short     DRC    Area (um2)
 =====================  ==========  ===========  ======  =====  ======  ========  =====  ==========
 ``lanes.rst`` 4 lanes  653cfea*    placement    +33.9   0      +4.9    n/a       n/a    10,283
 ``repair.rst``         653cfea*    placement    -77     n/a    n/a     n/a       n/a    n/a

@@ -3,8 +3,9 @@ Static IR drop at the payload macros
 
 The first whole sign-off run (``signoff.rst``, flow 0e35c72) failed ``ir`` on VDD with 3.862% (27.0 mV) against the
 3% limit, worst at the payload macro ``g_lane[2].u_payload.u_ram_low.u_macro``. VSS passed at the same macro with
-2.963% (20.7 mV), so both rails were close to the limit. The run takes the workload's activity at TT, 2.0 mW on each
-macro and the nine M9 pin straps of each rail as ideal sources.
+2.963% (20.7 mV), so both rails were close to the limit. The run takes the workload's activity at TT, 6.8 mW on each
+macro (its typical Liberty's 4.8 mW and the 2.0 mW that the limits add) and the nine M9 pin straps of each rail as
+ideal sources.
 
 Cause
 -----
@@ -62,7 +63,7 @@ setup at SS (sign-off)       +39.4 ps              +15.7 ps              +32.9 p
 hold at FF (sign-off)        +8.4 ps               +9.2 ps               +9.7 ps
 power (sign-off)             95.8 mW               96.4 mW               95.9 mW
 wire length (sign-off)       1,005,458 um          1,020,261 um          1,000,520 um
-global-route overflow        2,280 tracks          4,713 tracks          4,561 tracks
+tracks over adjusted cap.    2,280 tracks          4,713 tracks          4,561 tracks
 ===========================  ====================  ====================  ====================
 
 At the committed grid's worst VDD point the largest levels are now the V5 cuts (3.9 mV), M8 (2.1 mV), the M4 to M5
@@ -87,5 +88,6 @@ Not checked
 -----------
 
 The drop is static, with ideal M9 sources on each pin strap. The top's grid adds its own drop, and the macro's power
-is the 2.0 mW that the specification gives, not a figure from a model. The scan port buffers of commit 4ad70b7
+is its typical Liberty's 4.8 mW with the specification's 2.0 mW added, 6.8 mW in all, not a figure from a model of
+the real memory. The scan port buffers of commit 4ad70b7
 came after these two layouts, and the release run in ``signoff.rst`` judges the grid again with them.

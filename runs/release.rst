@@ -158,8 +158,9 @@ Shift mode has the same worst holds, since the scan links are timed in both mode
 IR drop
 -------
 
-The static drop with the workload's activity at TT, 2.0 mW on each payload macro and ideal sources on the M9 pin
-straps, before the grid change (``ir.rst``) and in the release. The worst points are payload macros in both.
+The static drop with the workload's activity at TT, 6.8 mW on each payload macro (its Liberty's 4.8 mW and the 2.0 mW
+that the limits add) and ideal sources on the M9 pin straps, before the grid change (``ir.rst``) and in the release.
+The worst points are payload macros in both.
 
 =====  =================================  =================================
 Rail   First sign-off run (0e35c72)       Release
@@ -275,7 +276,7 @@ Not checked
 * The sign-off DRC on the seven windows over the macro row that no draw reached. They had only the clip run of the
   kit's deck (DRC draws above).
 * The payload macro is a black box in the GDS and has a typical-only timing view. Slack through it, its hold
-  buffers, the workload power and the IR drop rest on that view and on 2.0 mW a macro, so they are estimates.
+  buffers, the workload power and the IR drop rest on that view and on 6.8 mW a macro (Liberty's 4.8 and the limits' 2.0), so they are estimates.
 * The drop is static, with ideal supplies at the M9 pins. A top's grid adds its own.
 * Mutant 94 of the counter handshake survives. The specification explains why no legal test reaches it.
 * ``make signoff`` records its figures with ``--record``, so its ``record`` check compares nothing. CI's partial runs

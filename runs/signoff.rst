@@ -67,7 +67,7 @@ violations, and its own sign-off run is recorded below.
 
 The power grid stays open. The layout tool's supply analysis read 4.65% on VDD before the M5 pitch was halved and
 4.44% after, while the average drop fell from 1.95 to 1.56 mV, so the worst point is not set by the M5 pitch. The
-command's analysis, with the workload's activity at TT and 2.0 mW on each macro, puts the worst point on VDD at a
+command's analysis, with the workload's activity at TT and 6.8 mW on each macro (Liberty's 4.8 and the limits' 2.0), puts the worst point on VDD at a
 payload macro, 27 mV (3.86%), while VSS passes. Each macro's M4 supply pins reach M9 through the macro grid's M5
 straps and then the core's M6 to M8 pitches, which are no denser over the macro row than elsewhere, although the ten
 macros draw about 29 mA there. The next step is a macro grid with its own dense M6 and M7 straps and via arrays.
