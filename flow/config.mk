@@ -25,11 +25,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
-# The core starts at 56% utilization, 1.5 times as wide as it is tall (the flow's ratio is
-# height over width).
+# The core was sized for 56% utilization, 1.5 times as wide as it is tall (the flow's ratio is
+# height over width). Release 1.0's abstract has been taken by the core's integration, so its core
+# of 3,369 sites by 450 rows stays, and the start utilization follows the netlist within a point.
 export CORE_UTILIZATION = 56
 export CORE_ASPECT_RATIO = 0.6667
 export CORE_MARGIN = 2
+export CORE_SIZE = 181.926 121.5
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl

@@ -48,6 +48,18 @@ set core_height [expr {$rows * $row_height}]
 set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 
+# Outline of an earlier release
+# The core's integration has taken release 1.0's abstract, so a fixed core size keeps its outline,
+# pins and supply straps while the netlist's area moves a little. It must be whole rows and sites.
+if {[info exists ::env(CORE_SIZE)]} {
+  lassign $::env(CORE_SIZE) core_width core_height
+  set rows [expr {int(round($core_height / $row_height))}]
+  set sites [expr {int(round($core_width / $site_width))}]
+  if {abs($rows * $row_height - $core_height) > 1e-6 || abs($sites * $site_width - $core_width) > 1e-6} {
+    error "core size $::env(CORE_SIZE) is not whole rows of $row_height and sites of $site_width um"
+  }
+}
+
 # Margin for the pins, in whole rows (a row is five sites)
 set margin [expr {ceil($::env(CORE_MARGIN) / $row_height - 1e-6) * $row_height}]
 
