@@ -298,7 +298,10 @@ Floorplan
 
 The outline is computed from the synthesized netlist before the floorplan is made. The floorplan record's run gave
 a core of 181.494 x 121.230 um (449 rows, 1.497 to 1) inside a die of 185.814 x 125.550 um. Sizes and margins
-derives it.
+derives it. Release 1.0's netlist gave a core of 181.926 x 121.500 um (3,369 sites by 450 rows) in a die of
+186.246 x 125.820 um, and its abstract went to the core's integration. From release 1.1 on, that core size is a
+setting of the flow, so the outline, pins and supply straps stay while the netlist's area moves. The start
+utilization then follows the netlist and must stay within a point of 56%.
 
 The datapath is bit-sliced. Slice *i* is a horizontal band of five rows (1.35 um), with bit 0 at the south and bit
 63 at the top. The 64 bands span y = 15.93 to 102.33 um, measured from the die's south-west corner. The 51 spare

@@ -77,11 +77,29 @@ Routing
    :alt: The macro row of the release layout, with the payload macros in MY and R0 pairs and the wires over them
 
 Global routing's overflow, in tracks over the capacity that the 25% layer adjustment leaves, rose from 2,280 to
-4,561, with no gcell edge short of real tracks in either. The congestion report puts almost all of it in horizontal
-edges below the macro row, four fifths at x 60 to 100 um in the register-file and bypass columns, and only 32 over
-the macro row (6 before). The denser grid over the macros takes vertical M5 and M7 tracks there, where the issue and
-dispatch wires cross, and those edges stay within capacity. The grid below the macro row changed only on M8 and M9,
-which carry no signals, and we did not find why the overflow in the register-file columns rose. Detailed routing
+4,561, with no gcell edge short of real tracks in either. This is not the figure in the Short column of the run
+table, which counts the edges short of real tracks and is 0 for every routed run. The congestion report puts almost
+all of it in horizontal edges below the macro row, four fifths at x 60 to 100 um in the register-file and bypass
+columns, and only 32 over the macro row (6 before). The denser grid over the macros takes vertical M5 and M7 tracks
+there, where the issue and dispatch wires cross, and those edges stay within capacity.
+
+We read the congestion of release 1.0 and of the release 1.1 run (a56efc9) again with
+``scripts/route/congestion.py``. In release 1.1 the first full route leaves 6,420 tracks over the adjusted capacity
+(M4 3,483, M6 1,912, M2 1,004), and 6,200 after the repairs, the state that detailed routing starts from. Nearly all
+of it (6,399 tracks) is on the horizontal layers, and 6,373 tracks lie at x 30 to 100 um, over the east half of the
+register file and in the spare rows south of it. Global routing again ends with no edge short of real tracks.
+
+.. image:: iex_congestion.png
+   :alt: Gcells over the adjusted capacity of the release 1.1 layout, white, over the register file in green, the
+         operand columns in yellow and the lanes in cyan, with the macro row at the north
+
+The cause is the register file's own read wiring. On release 1.0 we traced every net through its logic: between
+3,000 and 3,170 nets cross each vertical line from x 60 to 90 um in the bands, and 2,170 to 2,450 of them run from
+register-file flops to the operand registers, the ten read ports' AND-OR gathers on their way east. East of
+x 100 um about 300 such nets cross. Cell and pin density are not the cause, since the bands at x 60 to 93 um have
+the lowest utilization (63%) and pin density (21.3 pins per um2, against 24 to 26) of the bands. The rise from
+2,280 to 4,561 we could not reproduce: swapping the earlier grid onto the release 1.0 placement gave 4,190, and this
+figure moves by 10 to 15% between runs of the global router anyway. Detailed routing
 ended with no violations in both layouts, and the wire length is within 0.5% of the first run's.
 
 Not checked

@@ -11,13 +11,13 @@ We added a setup repair after detailed placement (``flow/place_repair.tcl``), fo
 legalization. It takes about 52 s at full size. The five-lane run with it reached WNS +23.2 ps
 (see the lane count record).
 
-==========================  =========================  =====================
-Path                        Without repair (4 lanes)   With repair (5 lanes)
-==========================  =========================  =====================
-RR read into ``rr_operand`` -77 ps                     +46.9 ps
-EX2 into ``ex2_result``     -74 ps                     +23.2 ps
-add loop EX1 to EX1         not reported               +84.0 ps
-==========================  =========================  =====================
+=============================  =========================  =====================
+Path                           Without repair (4 lanes)   With repair (5 lanes)
+=============================  =========================  =====================
+RR read into ``rr_operand``    -77 ps                     +46.9 ps
+EX2 into ``ex2_result``        -74 ps                     +23.2 ps
+add loop EX1 to EX1            not reported               +84.0 ps
+=============================  =========================  =====================
 
 The repair swaps pins and rebuilds about 1,500 logic cones, which makes the equivalence proof
 of the placed netlist harder than that of the synthesized one.
