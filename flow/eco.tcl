@@ -92,14 +92,19 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
 
+# Power recovery
+# Cells on paths with setup slack to spare are sized down or take a higher threshold voltage,
+# keeping a margin of 5 ps.
+repair_timing -recover_power 100 -setup_margin 5
+
 # Register threshold voltage by slack
 # A flop with setup slack to spare on its data input and on its output takes the RVT twin,
 # whose clock pin takes about 7% less internal energy an edge. The twins share their layout,
 # so no wire changes. The threshold covers the RVT twin's slower clock to output at SS.
 set threshold 20
-set swapped 0
+set swapped {}
 foreach inst [get_cells -hierarchical *] {
-  if {![regexp {^(SDF[HL]x[1-4])_ASAP7_75t_(L|SL)$} [get_property $inst ref_name] -> base]} {
+  if {![regexp {^(SDF[HL]x[1-4])_ASAP7_75t_(L|SL)$} [get_property $inst ref_name] -> base flavor]} {
     continue
   }
   set slacks {}
@@ -108,15 +113,37 @@ foreach inst [get_cells -hierarchical *] {
   }
   if {[llength $slacks] == 2 && [tcl::mathfunc::min {*}$slacks] > $threshold} {
     replace_cell $inst ${base}_ASAP7_75t_R
-    incr swapped
+    dict set swapped [get_full_name $inst] ${base}_ASAP7_75t_$flavor
   }
 }
-puts "Flops moved to RVT: $swapped"
+puts "Flops moved to RVT: [dict size $swapped]"
 repair_timing -setup -setup_margin 0
 
-# Power recovery
-# Cells on paths with setup slack to spare are sized down or take a higher threshold voltage.
-# A margin of 5 ps keeps the repair from ending a hair under zero, which takes it all back.
+# A swapped flop at either end of a path that still misses goes back to its first flavor.
+set restored 0
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+  foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
+      continue
+    }
+    set name [get_full_name $cell]
+    if {[dict exists $swapped $name]} {
+      replace_cell $cell [dict get $swapped $name]
+      dict unset swapped $name
+      incr restored
+    }
+  }
+}
+puts "Flops moved back from RVT: $restored"
+if {$restored > 0} {
+  repair_timing -setup -setup_margin 0
+}
+
+# Power recovery again
+# The tool keeps a recovery only if the worst slack ends no lower than it began, so one from a
+# layout with slack to spare can be taken back whole. Behind the swaps the worst slack is near
+# zero, where it holds.
 repair_timing -recover_power 100 -setup_margin 5
 
 # Slew and load again
