@@ -125,6 +125,14 @@ paths with slack. Without the margin the recovery ended 0.014 ps short and took 
 layout this took the block from 27.096 to 26.473 mW, and it now ends with a slew repair, since it once left 12 pins
 over the slew limit.
 
+The tool keeps a recovery only if the worst slack ends no lower than it began. In the second release 1.1 run
+(a56efc9) the swaps left one path 0.136 ps short, the recovery that followed was taken back whole (``RSZ-9930``,
+worst slack -2.893 ps), and the block took 25.543 mW, over the goal. A recovery run first, from a layout with
+22.1 ps to spare, was taken back too, since it ended at 2.1 ps. The ECO now recovers once before the swaps, moves a
+swapped flop back to its first flavor where a path through it still misses, and recovers again behind the swaps,
+where the worst slack is near zero. On the same routed layout the second recovery held: 6,029 cells resized and
+1.3% of cell area.
+
 Power pricing of the workload
 -----------------------------
 
@@ -153,6 +161,8 @@ H, ECO with RVT flops and recovery         88,013   12,603.5    26.473    +11.1 
 H and power pricing (HP)                   89,945   12,927.5    26.884    +32.1     +5.1
 HP and the shift gate                      88,638   12,959.1    25.696    +22.5     +4.8
 HP, both gates, ECO recovery (d2b10c3)     87,668   12,613.9    24.855    +11.7     +5.8
+the same on release 1.0's core (a56efc9)   87,753   12,836.7    25.543    n/a       n/a
+with the second recovery (6309cc8)         87,753   12,649.6    25.153    +7.4      +7.7
 =========================================  =======  ==========  ========  ========  ========
 
 A recovery in the ECO without a setup margin (not judged) was taken back by the tool and left the layout of
@@ -161,47 +171,51 @@ release 1.0.
 Release 1.1
 -----------
 
-The release run of d2b10c3 (release record) gave 92.67 mW, of which the macros took 67.82 mW, so
-``logic_power_mw`` is 24.855 mW, 11.7% below release 1.0 and within the goal of 25.3 mW.
+The release run of 6309cc8 (release record) gave 92.978 mW, of which the macros took 67.825 mW, so
+``logic_power_mw`` is 25.153 mW, 10.7% below release 1.0 and within the goal of 25.3 mW. The first release 1.1 run
+had given 24.855 mW on an outline sized from the new netlist, and the second 25.543 mW with its recovery taken back.
 
 ==========================  =======  =======  ========  =========  ========  ========  ===========
 Class                       Cells    Cells    Area 1.0  Area 1.1   mW 1.0    mW 1.1    Change (mW)
                             1.0      1.1      (um2)     (um2)
 ==========================  =======  =======  ========  =========  ========  ========  ===========
-registers                   9,402    9,402    3,431.9   3,431.9    8.744     7.752     -0.992
-logic from synthesis        61,140   60,510   7,830.1   7,756.1    7.382     6.526     -0.856
-setup-repair buffers        10,292   10,919   897.1     831.5      5.498     5.142     -0.356
-slew-repair buffers         46       59       4.9       5.3        0.030     0.037     +0.007
-clock tree buffers          940      889      137.0     131.9      4.133     3.883     -0.250
-hold buffers                5,386    4,088    455.3     289.7      1.752     0.904     -0.848
-port buffers                1,104    1,104    67.0      66.6       0.455     0.435     -0.020
+registers                   9,402    9,402    3,431.9   3,431.5    8.744     7.739     -1.005
+logic from synthesis        61,140   60,991   7,830.1   7,806.1    7.382     6.725     -0.657
+setup-repair buffers        10,292   10,582   897.1     818.6      5.498     5.137     -0.361
+slew-repair buffers         46       49       4.9       4.4        0.030     0.027     -0.003
+clock tree buffers          940      918      137.0     135.9      4.133     4.028     -0.105
+hold buffers                5,386    4,010    455.3     285.5      1.752     0.896     -0.856
+port buffers                1,104    1,104    67.0      66.8       0.455     0.431     -0.024
 scan enable tree            555      555      63.5      63.5       0.002     0.002     0.000
-clock gates                 132      142      34.6      37.3       0.161     0.176     +0.015
-standard cells              88,997   87,668   12,921.5  12,613.9   28.157    24.855    -3.302
+clock gates                 132      142      34.6      37.3       0.161     0.168     +0.007
+standard cells              88,997   87,753   12,921.5  12,649.6   28.157    25.153    -3.004
 ==========================  =======  =======  ========  =========  ========  ========  ===========
 
 ==========  ==========  ==========  ==========  ==========
 Release     Setup SS    Setup FF    Hold SS     Hold FF
 ==========  ==========  ==========  ==========  ==========
 1.0         +28.3 ps    +188.1 ps   +27.6 ps    +9.5 ps
-1.1         +11.7 ps    +193.3 ps   +22.9 ps    +5.8 ps
+1.1         +7.4 ps     +201.1 ps   +27.1 ps    +7.7 ps
 ==========  ==========  ==========  ==========  ==========
 
-The power was paid for in slack. Setup at SS fell by 16.6 ps, mostly to the ECO's recovery and RVT flops, which took
-the hold layout from +28.6 to +11.1 ps, and hold at FF fell to the 5 ps margin over the measured difference. The worst setup path at
-SS runs from a register-file read select to an RR operand register. Registers hold the same count and area, since
-the RVT twins have the same size, and their power fell by the finer gates and the threshold voltage.
+The power was paid for in setup slack at SS, which fell by 20.9 ps, mostly to the ECO's recovery and RVT flops:
+on the hold layout those two took it from +28.6 to +11.1 ps. Hold at FF holds 2.7 ps over the 5 ps margin. Registers
+keep their count and area, since the RVT twins have the same size, and their power fell by the finer gates and the
+threshold voltage. The goal is met by 0.147 mW, about half of the 0.30 mW between this layout and the first run's,
+whose outline differed (Not checked).
 
 Not checked
 -----------
 
-* Each layout was judged once, at four threads and the flow's one seed. We did not measure how far the figure moves
-  between equal runs, so a step of a few tenths of a milliwatt, such as the delay-cell tree list, may be within it.
+* Each layout was judged once, at four threads and the flow's one seed. The same flow on the outline of the netlist
+  and on release 1.0's outline gave 24.855 and 25.153 mW, so a step of a few tenths of a milliwatt, such as the
+  clock tree's buffer list, may lie within the spread between layouts, and the 0.147 mW left under the goal may
+  not hold for another layout.
 * Sign-off counts no glitches, and the layout tool's pricing plays the workload on the netlist with the macros'
   outputs moving at random, so its choices rest on an activity that differs from sign-off's.
 * The 20 ps threshold for RVT flops in the ECO and the 5 ps margin of the recovery are reasoned from the RVT twin's
   delay and the tool's behaviour, not swept. The flops with less slack stay LVT.
-* The hold margin was measured on the release 1.0 layout. On the release 1.1 layout the worst FF hold is 5.8 ps, so
+* The hold margin was measured on the release 1.0 layout. On the release 1.1 layout the worst FF hold is 7.7 ps, so
   the margin held, but we did not measure the flow-to-sign-off difference on it again.
 * The macros' 67.8 mW is their typical Liberty and the specification's 2.0 mW each. Nothing in the layout changes it,
   and a real memory's view would.

@@ -1,14 +1,38 @@
+=====================
 Release sign-off runs
 =====================
 
 The release run is ``make signoff`` on a clean checkout of the release commit, with an empty ``build/``. It
-synthesizes the frozen RTL of 4194943, runs every stage to the GDS and the hand-off views at four threads, runs the
-whole sign-off with ``--record``, and then the project's own checks: the layout checks, equivalence, scan shift,
-four-state reset, the clock tree and the read-back of the views. Five such runs were made. The first failed
-``electrical`` and was stopped. The second signed off, but the project's floorplan check that follows failed on a
-fault of its own. We stopped the third, since its checkout lay where the sign-off command could not find the locked
-limits, and CI failed on the same commit. The fourth signed off with every check passing. We then added a bench test
-and a stop to the ECO stage, and the fifth run, on that commit, is the release.
+synthesizes the RTL, runs every stage to the GDS and the hand-off views at four threads, runs the whole sign-off
+with ``--record``, and then the project's own checks: the layout checks, equivalence, scan shift, four-state reset,
+the clock tree and the read-back of the views. Release 1.1 took three such runs and release 1.0 five.
+
+Release 1.1
+===========
+
+Release 1.1 lowers the standard-cell power of the workload run below the specification's new goal of 25.3 mW
+(``power.rst``), with the outline, pins and supply straps of release 1.0.
+
+First run, commit d2b10c3
+-------------------------
+
+The flow, the views and the first 18 checks passed, ``power`` among them with ``logic_power_mw`` at 24.855 mW. We
+stopped the run when the comparison of its abstract with release 1.0's (``scripts/views/compare_lef.py``) found a
+die of 185.976 x 125.550 um against 186.246 x 125.820 um, and 990 pins and both supplies moved. The floorplan sized
+the core from the netlist, whose area the new clock gates had changed. Commit a56efc9 fixes release 1.0's core of
+3,369 sites by 450 rows in the flow's settings. Its floorplan has release 1.0's pins, supply nets, rows and macro
+places, equal line for line in the DEF.
+
+Second run, commit a56efc9
+--------------------------
+
+The abstract now equals release 1.0's in outline, pins and supply shapes. The flow and 21 checks passed, but the
+workload took 25.543 mW of standard-cell power, so ``goals`` would have failed. In the ECO the RVT swaps had left one
+path 0.136 ps short by the flow's timing, and the tool took the power recovery back whole (``power.rst``, Registers
+and logic). We stopped the run. Commit 6309cc8 recovers again behind the swaps, where the recovery holds.
+
+Release 1.0
+===========
 
 First run, commit 6578e62
 -------------------------
