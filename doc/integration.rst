@@ -7,11 +7,11 @@ processor places it 96 times. The block is closed flat, as one level, in ASAP7 a
 and how the block is built is in the Chinle-IEX specification. These notes give what the core needs to place, supply,
 clock, time and test the block, and say how we checked each hand-off view.
 
-The figures come from the release layout. The release run is ``make signoff`` on a clean checkout of the release
-commit, 9c28270. Its whole sign-off run ended with SIGNOFF PASS, and the project's own checks after it passed, the
-read-back of the views (``make check-views``) among them. The read-back figures below are the release run's. We ran
-the read-back's bad inputs (``make check-views-cases``) and the slice script (``make check-views-slices``) on the
-release run's build after it. Every figure names its run, and the read-back is repeated on every new layout.
+The figures come from the layout of release 1.1. The release run is ``make signoff`` on a clean checkout of the
+release commit, 6309cc8. Its whole sign-off run ended with SIGNOFF PASS, and the project's own checks after it passed, the
+read-back of the views (``make check-views``) among them. The read-back figures below are the release run's. The read-back's bad inputs (``make check-views-cases``) and the slice
+script (``make check-views-slices``) were run on release 1.0's build (commit 9c28270) and not again on release 1.1's,
+whose outline, pins and supply shapes equal release 1.0's. Every figure names its run, and the read-back is repeated on every new layout.
 
 
 Outline
@@ -93,21 +93,20 @@ Insertion delay from the ``clk`` pin to the registers, in ps:
 ===================================================  =====  =====  ============================================
 Figure                                               SS     FF     Run
 ===================================================  =====  =====  ============================================
-Liberty model, least clock tree path                 257.0  156.5  release views, rising edge, no input slew
-Liberty model, greatest clock tree path              296.1  178.6  same
-mean arrival at the registers                        283.6  169.8  the flow's final report of the release
-                                                                   layout, clock port driven by a
-                                                                   BUFx2_ASAP7_75t_L
-latest arrival (insertion)                           318.9  191.5  same
-skew                                                 28.1   16.8   same
+Liberty model, least clock tree path                 250.0  151.6  release 1.1 views, rising edge, least
+                                                                   input slew
+Liberty model, greatest clock tree path              294.2  180.5  same
+mean arrival at the registers                        284.2  169.9  own clock check of the release 1.1 run,
+                                                                   with the views' parasitics
+latest arrival (insertion)                           316.8  193.4  same
+skew                                                 33.5   23.7   same
 ===================================================  =====  =====  ============================================
 
 The port budgets count from the mean arrival at the registers, not from the pin. A top register that talks to the
 block should therefore see its clock edge when the block's registers see theirs on average, which is the time the
 edge reaches the ``clk`` pin plus the block's mean insertion. The top's spine balances the ``clk`` pin as a sink with
-that insertion, 283.6 ps at SS and 169.8 ps at FF behind a BUFx2 and somewhat less behind a stronger driver. The
-Liberty models hold the same latency inside their arcs.
-For ``pclk`` the same report gives a mean of 123.0 ps at SS and 74.2 ps at FF, with at most 133.3 and 80.9 ps.
+that insertion, 284.2 ps at SS and 169.9 ps at FF. The Liberty models hold the same latency inside their arcs.
+For ``pclk`` the same check gives a mean of 134.7 ps at SS and 75.9 ps at FF, with at most 144.6 and 81.6 ps.
 
 
 Port budgets
@@ -171,23 +170,24 @@ Chains        Clock         Flops        Lengths
 ============  ============  ===========  =============================================
 
 Each ``scan_in`` and ``scan_out`` pin has a BUFx2 of its own inside the block, so no pin meets a scan flop directly.
-``scan_en`` is not registered. It reaches the 9,534 scan enables and clock-gate test enables through a tree of 555
-buffers in five levels, from one root buffer at the pin, with at most 4 loads a buffer above its second level and at
-most 19 loads on any net (the floorplan check in the release run). Both modes hold it constant, so the top sets it
+``scan_en`` is not registered. It reaches the 9,544 scan enables and clock-gate test enables through a tree of 556
+buffers in six levels, from one root buffer at the pin, with at most 4 loads a buffer above its second level and at
+most 19 loads on any net (the floorplan check in the release 1.1 run). Both modes hold it constant, so the top sets it
 before the shift starts and no path from it is timed. In shift mode every clock gate is open. The payload contents
 are lost in scan test.
 
-Repair put a clock inverter (CKINVDCx20) and an inverter after it on the scan path from
-``u_load.g_port[0].data_q[35]`` to ``data_q[36]`` in chain 9, so a top's own chain tracing must take clock inverters
-as inverters. The scan shift simulation of the release run shifted through all 17 chains of the final netlist.
+Repair puts inverters on some scan paths: in the release 1.1 netlist chain 13 has 591 inversions for 577 flops, and
+only chains 2 and 16 have one a flop. A top's own chain tracing must take every inverter, clock inverters too, as
+inverting. The scan shift simulation of the release run shifted through all 17 chains of the final netlist.
 
 
 Power
 -----
 
-The workload run of the testbench (``+test=workload``) draws 96.0 mW at TT in the functional mode, in the release
-run. The ten payload macros count 6.8 mW each, the 4.8 mW of their typical Liberty and the 2.0 mW that the
-specification's limits add, so the total is an estimate.
+The workload run of the testbench (``+test=workload``) draws 92.98 mW at TT in the functional mode, in the release
+1.1 run. The ten payload macros count 6.8 mW each (67.83 mW together), the 4.8 mW of their typical Liberty and the
+2.0 mW that the specification's limits add, so the total is an estimate. The standard cells draw 25.15 mW of it,
+against the specification's goal of at most 25.3 mW.
 
 The specification gives the block 3% of static IR drop per rail, measured with ideal supplies at its M9 pins. The
 top's grid drops further before those pins, and that drop adds to the block's, so the core budgets for the sum.
@@ -195,8 +195,8 @@ top's grid drops further before those pins, and that drop adds to the block's, s
 =====================================  ==========  ==========  =================================================
 Figure                                 VDD         VSS         Run
 =====================================  ==========  ==========  =================================================
-static IR drop of the block            1.08%,      1.32%,      the release run, with ideal supplies at the 17
-                                       7.6 mV      9.3 mV      M9 pin shapes of each rail
+static IR drop of the block            1.08%,      1.32%,      the release 1.1 run, with ideal supplies at the
+                                       7.6 mV      9.3 mV      17 M9 pin shapes of each rail
 =====================================  ==========  ==========  =================================================
 
 Both rails are within the limit. The worst point on VDD lies at the payload macro ``u_ram_low`` of lane 0 and the
@@ -286,86 +286,75 @@ the functional mode holds it low.
 Read-back results
 ~~~~~~~~~~~~~~~~~
 
-In the release run, ``make check-views`` passed every check, and on its build ``make check-views-cases`` then
-passed all 24 bad inputs, in about two minutes at four threads. The abstract's size is the die's, all 1,107
-ports are pins on their edges (440 north, 142 west, 405 east, 120 south), ``clk`` is 2.65 um from the corner, each
-rail has 17 M9 shapes and M1 to M9 are obstructed. The GDS has the one top cell ``iex`` with the die's extent and
-no empty cell but ``fakeregfile_32x46``. The netlist has 130 drivers without parasitics, all on outputs that drive
-nothing. Each Liberty model has setup and hold arcs at 646 inputs and clock-to-output arcs at all 456 outputs.
+In the release 1.1 run, ``make check-views`` passed every check. The abstract's size is the die's, all 1,107 ports
+are pins on their edges (440 north, 142 west, 405 east, 120 south), ``clk`` is 2.65 um from the corner, each rail has
+17 M9 shapes and M1 to M9 are obstructed. The GDS has the one top cell ``iex`` with the die's extent and no empty
+cell but ``fakeregfile_32x46``. The netlist has 126 drivers without parasitics, all on outputs that drive nothing.
+Each Liberty model has setup and hold arcs at 646 inputs and clock-to-output arcs at all 456 outputs. The abstract
+equals release 1.0's in outline, pins and supply shapes (``scripts/views/compare_lef.py``).
 
 Worst slack of the netlist with its parasitics and each mode's constraints at their own corner, in ps, in the
-read-back of the release views, beside the release run's slack check (the worst of its items for registers and for
-outputs) and the flow's final report of the release layout:
+read-back of the release 1.1 views, beside the release 1.1 run's slack check:
 
-=====  ======  =====  =========  ===========  ===========  ====================================================
-Mode   Corner  Check  Read-back  Release run  Flow report  Read-back's worst endpoint
-=====  ======  =====  =========  ===========  ===========  ====================================================
-func   SS      setup  +23.7      +28.3        +22.4        ``g_lane[4].u_lane.rr_operand1[49]``
-func   SS      hold   +8.9       +27.6        +25.9        ``u_apb.pwdata_q[19]``
-func   FF      setup  +188.2     +188.1       +184.5       ``u_load.g_port[0].u_gate.u_icg/ENA``
-func   FF      hold   +2.9       +9.5         +10.1        ``u_apb.pwdata_q[19]``
-shift  SS      setup  +1,897.5   +1,895.3     +1,889.4     ``u_load.g_port[0].u_gate.u_icg/ENA``
-shift  SS      hold   +8.9       +27.6        +25.9        ``u_apb.pwdata_q[19]``
-shift  FF      setup  +2,055.3   +2,055.1     +2,051.5     ``u_load.g_port[0].u_gate.u_icg/ENA``
-shift  FF      hold   +2.9       +9.5         +10.1        ``u_apb.pwdata_q[19]``
-=====  ======  =====  =========  ===========  ===========  ====================================================
+=====  ======  =====  =========  ===========  ====================================================
+Mode   Corner  Check  Read-back  Release run  Read-back's worst endpoint
+=====  ======  =====  =========  ===========  ====================================================
+func   SS      setup  +0.8       +7.4         ``g_lane[2].u_lane.rr_operand2[9]``
+func   SS      hold   +16.6      +27.1        ``u_apb.pwdata_q[24]``
+func   FF      setup  +200.0     +201.1       ``scan_out[10]``
+func   FF      hold   +1.7       +7.7         ``u_load.g_port[0].tag_q[4]``
+shift  SS      setup  +1,920.6   +1,915.7     ``u_load.g_port[0].u_gate.u_icg/ENA``
+shift  SS      hold   +16.6      +27.1        ``u_apb.pwdata_q[24]``
+shift  FF      setup  +2,070.5   +2,068.2     ``u_load.g_port[0].u_gate.u_icg/ENA``
+shift  FF      hold   +1.7       +7.7         ``u_load.g_port[0].tag_q[4]``
+=====  ======  =====  =========  ===========  ====================================================
 
-Register to register, the read-back agrees with the flow's own timing. Its worst register paths have 23.7 ps of
-setup slack at SS into ``g_lane[4].u_lane.rr_operand1[49]`` (23.9 ps in the flow's report), and 25.8 ps and 10.1 ps
-of hold slack at SS and FF into ``g_lane[4].u_lane.rr_operand2[60]/SI`` (25.9 and 10.1 ps). The views' parasitics
-are the flow's extraction, one file for both corners, and sign-off extracts afresh. With the release run's
-parasitics in their place, the same netlist and constraints give the release run's register holds exactly (+27.6 ps
-at SS and +9.5 ps at FF, on the same paths) and +39.9 ps of setup at SS into ``rr_operand1[49]``, so the 16.2 ps
-there are the extraction's. The worst setup at SS of the release run and of the flow is on the path from
-``load_valid[0]`` to the load port's clock gate, behind the BUFx2 of their constraints. Without that driver the
-read-back times it at +30.5 ps.
+The views' parasitics are the flow's extraction, one file for both corners, and sign-off extracts afresh, so the
+register setup at SS reads 6.6 ps lower in the read-back. The worst holds of the read-back are on input paths into
+their first registers, lower than the release run's for two reasons. The hand-off constraints have no driving
+cells, so an input reaches its first register sooner than behind the BUFx2 that the sign-off constraints put at
+every input. And the budgets count from one reference register per clock, the one nearest the mean at that corner,
+while the first registers of ``apb_pwdata`` and ``load_tag`` take their clock later than that register. The top
+times these ports with its own drivers and against its own clock, so it reads neither figure.
 
-The worst holds of the read-back are on port paths, from ``apb_pwdata[19]`` and the other ``apb_pwdata`` bits into their
-first registers, and they are lower than the release run's and the flow's for two reasons. The hand-off constraints have
-no driving cells, so an input reaches its first register sooner than behind the BUFx2 that the sign-off constraints put
-at every input. And the budgets count from one reference register per clock, the one nearest the mean at that corner,
-while ``u_apb.pwdata_q[19]`` takes its clock later than that register. The top times these ports with its own drivers
-and against its own clock, so it reads neither figure.
-
-The named ports, timed alone from or to their clock's edge at the block's pin, in the model and in the netlist with its
-parasitics, in ps, in the read-back of the release views. The model takes the 5% cell-delay derate that the top applies
-to every cell. Its clock-to-output arcs carry no derate of their own, while its setup and hold arcs already hold the
-block's, so a top that times the model without its 5% reads every clock-to-output 5% short (456.3 against 479.0 ps at
-``result_data[0]`` at SS).
+The named ports, timed alone from or to their clock's edge at the block's pin, in the model and in the netlist with
+its parasitics, in ps, in the read-back of the release 1.1 views. The model takes the 5% cell-delay derate that the
+top applies to every cell. Its clock-to-output arcs carry no derate of their own, while its setup and hold arcs
+already hold the block's, so a top that times the model without its 5% reads every clock-to-output 5% short.
 
 =======================  ===================  ========  ========  ========  ========
 Port                     Figure               SS model  SS block  FF model  FF block
 =======================  ===================  ========  ========  ========  ========
-``issue_valid[0]``       setup                -71.5     -71.5     -65.1     -65.0
-``issue_valid[0]``       hold                 164.4     164.4     119.4     119.4
-``issue_src1_sel[19]``   setup                -116.3    -116.3    -89.0     -89.0
-``issue_src1_sel[19]``   hold                 194.3     194.3     135.0     135.0
-``dispatch_imm[31]``     setup                -79.2     -79.2     -71.6     -71.6
-``dispatch_imm[31]``     hold                 161.1     161.1     119.6     119.5
-``load_data[0]``         setup                -90.0     -90.0     -78.0     -78.0
-``load_data[0]``         hold                 175.1     175.1     122.8     122.7
-``load_data[127]``       setup                -87.7     -87.8     -76.1     -76.1
-``load_data[127]``       hold                 171.8     171.9     121.7     121.7
-``result_data[0]``       clock to output max  479.1     479.0     264.8     264.8
-``result_data[0]``       clock to output min  405.2     405.4     229.9     230.0
-``result_data[319]``     clock to output max  469.1     468.8     259.1     259.1
-``result_data[319]``     clock to output min  394.7     394.9     224.9     225.1
-``result_valid[4]``      clock to output max  539.3     539.1     288.2     288.0
-``result_valid[4]``      clock to output min  455.7     455.8     251.8     251.8
-``apb_pwdata[0]``        setup                1.6       1.5       -11.1     -11.1
-``apb_pwdata[0]``        hold                 47.6      47.6      42.0      41.9
-``apb_prdata[31]``       clock to output max  448.7     448.7     219.7     219.7
-``apb_prdata[31]``       clock to output min  357.4     357.5     187.4     187.4
+``issue_valid[0]``       setup                -47.0     -47.0     -56.6     -56.6
+``issue_valid[0]``       hold                 164.6     164.7     112.7     112.7
+``issue_src1_sel[19]``   setup                -102.6    -102.6    -81.3     -81.3
+``issue_src1_sel[19]``   hold                 187.6     187.6     128.5     128.5
+``dispatch_imm[31]``     setup                -65.6     -65.6     -67.9     -67.9
+``dispatch_imm[31]``     hold                 167.4     167.4     120.3     120.2
+``load_data[0]``         setup                -100.5    -100.4    -83.6     -83.5
+``load_data[0]``         hold                 191.2     191.1     128.4     128.3
+``load_data[127]``       setup                -59.9     -59.8     -67.7     -67.7
+``load_data[127]``       hold                 160.0     160.0     114.0     113.9
+``result_data[0]``       clock to output max  505.3     505.2     275.4     275.3
+``result_data[0]``       clock to output min  426.5     426.7     239.0     239.1
+``result_data[319]``     clock to output max  495.1     495.1     268.4     268.4
+``result_data[319]``     clock to output min  414.9     414.9     231.8     232.0
+``result_valid[4]``      clock to output max  462.9     462.9     255.5     255.5
+``result_valid[4]``      clock to output min  394.7     394.7     222.9     223.0
+``apb_pwdata[0]``        setup                14.5      14.5      -5.1      -5.1
+``apb_pwdata[0]``        hold                 38.7      38.8      36.2      36.3
+``apb_prdata[31]``       clock to output max  376.2     376.3     192.0     191.9
+``apb_prdata[31]``       clock to output min  306.2     306.2     165.5     165.5
 =======================  ===================  ========  ========  ========  ========
 
-Every figure agrees within 0.3 ps, against the check's limit of 5 ps. The arcs count from the clock pin, and the
+Every figure agrees within 0.2 ps, against the check's limit of 5 ps. The arcs count from the clock pin, and the
 negative setup and long hold of the inputs are the clock's insertion inside the block, which the port budgets take
 up by counting from the mean arrival.
 
 Shift mode needs one step that the top must repeat. The kit's clock gate has an arc without a condition for the rising
 clock and arcs with conditions on its SE and ENA pins for the falling one. With ``scan_en`` held at 1, OpenSTA keeps
 only the conditioned arcs, so every register behind a clock gate loses its rising clock and goes untimed (13,053
-endpoints of the release views at SS). The read-back therefore moves the constant from the ``scan_en`` port to the scan
+endpoints of release 1.0's views at SS). The read-back therefore moves the constant from the ``scan_en`` port to the scan
 flops' own SE pins, which times the gates as open. A top that times the block's netlist in shift mode needs the same.
 
 
@@ -375,16 +364,18 @@ What was not checked
 * No top was built with the views. The abstract and the GDS were read in R0 only, and whether a top's router reaches
   the M9 pins inside the M9 obstruction, and a merged top's DRC and LVS, were not tried.
 * The Liberty models hold the functional mode only, so scan shift at the top can be timed only with the netlist, its
-  parasitics and the shift constraints of each corner. They carry no power data, and their ``area`` (13,745.6 um2)
+  parasitics and the shift constraints of each corner. They carry no power data, and their ``area`` (13,473.7 um2)
   is a sum of cell areas, not the outline's.
 * Of the model's arcs only the ten named ports were compared in value, at SS and FF. The other ports were checked
-  for the presence of their arcs. The minimum period (827.1 ps at SS) and pulse width arcs were not compared. The
-  minimum period is the period less the worst register-to-register setup slack, so it already holds the 25 ps setup
-  uncertainty.
+  for the presence of their arcs. The minimum period and pulse width arcs were not compared. The
+  minimum period is the period less the worst register-to-register setup slack of the views' parasitics, so it
+  already holds the 25 ps setup uncertainty. In release 1.1 it is 852.4 ps at SS, 1.4 ps over the period, because
+  the flow's extraction times one path into ``g_lane[4].u_lane.ex2_result[0]`` at -1.4 ps (the flow's final report),
+  while sign-off's extraction meets every register path at SS with at least 7.4 ps.
 * The reset pins carry no input delay, so OpenSTA does not time the one-period bound from ``rst_n`` and ``presetn``
   to their synchronizers' first stages in either mode, and the read-back lets those three endpoints pass untimed.
-* The parasitics are one extraction of the flow, used at both corners. The release run's own extraction gives
-  16.2 ps more register setup at SS.
+* The parasitics are one extraction of the flow, used at both corners. Sign-off's own extraction gave 6.6 ps more
+  register setup at SS in the release 1.1 run.
 * The read-back did not simulate the netlist or prove it equal to anything. The release run simulated the final
   netlist and proved it equal to the synthesized netlist, with ``scan_en`` at 0 only.
 * Every path through a payload macro rests on its typical-only view, so those slacks and arcs are estimates.

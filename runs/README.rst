@@ -44,4 +44,7 @@ Run                       Commit      Stage        WNS     TNS    Hold    Short 
 ``power.rst`` HP          ad77db9*    sign-off     +32.1   0      +5.1    0         n/a    12,928
 ``power.rst`` HP shift    ad77db9*    sign-off     +22.5   0      +4.8    0         n/a    12,959
 ``power.rst`` d2b10c3     d2b10c3     sign-off     +11.7   0      +5.8    0         n/a    12,614
+``release.rst`` 1.1 1st   d2b10c3     stopped      +11.7   0      +5.8    0         n/a    12,614
+``release.rst`` 1.1 2nd   a56efc9     stopped      n/a     n/a    n/a     0         n/a    n/a
+``release.rst`` 1.1 3rd   6309cc8     sign-off     +7.4    0      +7.7    0         0      12,650
 ========================  ==========  ===========  ======  =====  ======  ========  =====  ==========

@@ -31,6 +31,65 @@ workload took 25.543 mW of standard-cell power, so ``goals`` would have failed. 
 path 0.136 ps short by the flow's timing, and the tool took the power recovery back whole (``power.rst``, Registers
 and logic). We stopped the run. Commit 6309cc8 recovers again behind the swaps, where the recovery holds.
 
+Third run, commit 6309cc8
+-------------------------
+
+``make signoff`` ran in 54 minutes (3,258 s) at four threads. The sign-off command ended with::
+
+    SIGNOFF PASS iex: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with ``goals`` at 5 of 5 items, ``logic_power_mw`` among them, and every project check passed. Its figures are in
+``runs/signoff.csv``, written by ``--record``. The final DEF is byte for byte that of the layout on which the ECO
+was judged (``power.rst``). A second ``make signoff`` of the same commit from an empty ``build/``, on the same machine
+beside a CI run, took 125 minutes and wrote the same ``runs/signoff.csv``; the figures below are from it.
+
+The layout has 87,753 placed cells (12,649.6 um2 of cells), 1,035,125 um of signal wire and no router violation.
+The workload draws 92.98 mW at TT, of which the ten macros take 67.83 mW and the standard cells 25.15 mW, against
+the goal of 25.3 mW.
+
+Worst slack in each mode and corner, from the command's ``slack`` check::
+
+    =====  ======  ==========  =========
+    Mode   Corner  Setup (ps)  Hold (ps)
+    =====  ======  ==========  =========
+    func   SS            +7.4      +27.1
+    func   TT          +141.9      +16.4
+    func   FF          +201.1       +7.7
+    shift  SS        +1,915.7      +27.1
+    shift  TT        +2,013.7      +16.4
+    shift  FF        +2,068.2       +7.7
+    =====  ======  ==========  =========
+
+The worst setup at SS is now register to register, from ``u_counters.issue_event[4]`` to
+``u_counters.g_counter[12].value[47]``, and at TT and FF it stays the path from ``load_valid[0]`` to the load port's
+clock gate. The worst holds are scan links in the register file, ``g_entry[55]`` to ``g_entry[54]`` at SS and TT and
+``g_entry[55]`` to ``g_entry[56]`` at FF. The static IR drop is 1.081% (7.57 mV) on VDD at lane 0's ``u_ram_low``
+and 1.321% (9.25 mV) on VSS at lane 1's ``u_ram_low``. The ``drc`` check passed on its 50 windows with 73,017
+markers in the 14 rules that stock blocks break; we drew no further seeds on this layout.
+
+==============================  ===================================================================================
+Project check                   Result
+==============================  ===================================================================================
+utilization                     56.21% of the core at the floorplan (72,839 cells, 11,404.1 um2, and the macros)
+SLVT share                      1.23% (1,081 of 87,753 cells), against 35%
+slice bands                     6,464 datapath flops in 64 bands of five rows, no bit absent
+floorplan and scan              outline 1.497 to 1, 10 macros, 1,107 ports, chains of 576 and 577 flops and one of
+                                175, ``scan_en`` to 9,544 enables under 556 buffers in six levels
+equivalence                     the final netlist equal to the RTL, with ``scan_en`` at 0
+scan shift                      17 chains traced and shifted, 577 bits checked at each ``scan_out``
+four-state reset                no unknown control output after each reset, RTL and final netlist
+clock, ``func`` and ``shift``   ``clk`` insertion 316.8 ps at SS and 193.4 ps at FF, skew 33.5 and 23.7 ps, port
+                                registers within 21.7 and 11.4 ps of the mean, ``pclk`` 144.6 and 81.6 ps
+views                           LEF, GDS, netlist with parasitics in both modes at SS and FF, and Liberty at SS and
+                                FF read back, worst slack +0.8 ps setup and +1.7 ps hold (``doc/integration.rst``)
+abstract against release 1.0    ``scripts/views/compare_lef.py``: outline 186.246 by 125.82 um, 1,109 pins and 34
+                                supply shapes, all equal
+==============================  ===================================================================================
+
+Not checked in release 1.1: further ``--seed`` DRC draws on the new layout (four were drawn and passed, but their
+records were lost with the machine's cache and are not counted here), the slice script and the views' bad inputs
+on the release build, and the goal's margin of 0.15 mW against a spread of about 0.3 mW between layouts of one flow.
+
 Release 1.0
 ===========
 
