@@ -8,6 +8,10 @@ through two load ports. An APB3 register block on its own clock holds the lane e
 This document gives what is seen at the ports and registers, fully enough to verify the block from. The
 specification (Chinle-IEX specification) explains how it is built.
 
+It covers two revisions. Revision 1 differs from revision 0 only in CONFIG, which gives the revision, and in the
+event counters, which stop at their limit instead of wrapping (see Counters at their limit). Releases 1.0 and 1.1
+are revision 0, and release 1.2 is revision 1.
+
 ``L`` is the parameter ``NUM_LANES``, which is 5 in this design. Every field is a packed vector in lane-major
 order, with lane 0 in the low bits, so field ``f`` of lane ``k`` with width ``w`` is ``f[w*k +: w]``. Load ports
 are packed the same way with port 0 in the low bits.
@@ -542,7 +546,8 @@ Register map
    * - 0x008
      - CONFIG
      - RO
-     - ``NUM_LANES`` in [3:0], so it reads 5. Other bits read 0.
+     - [3:0] ``NUM_LANES``, which is 5. [11:8] revision, 0 in revision 0 and 1 in revision 1. Other bits read 0,
+       so CONFIG reads 0x005 in revision 0 and 0x105 in revision 1.
    * - 0x100 + 8\ *n*
      - COUNT\ *n* low
      - RW
@@ -591,8 +596,9 @@ register on their way to the counters. The table gives the ``clk`` edge at which
      - cycles
      - every cycle out of core reset, first counted at E3
 
-*k* runs from 0 to ``L``-1, and E2 is the edge defined under Resets. Counters are 48 bits wide and wrap. A core
-reset clears them, and an APB reset does not.
+*k* runs from 0 to ``L``-1, and E2 is the edge defined under Resets. Counters are 48 bits wide. A core reset
+clears them, and an APB reset does not. At 2^48-1 a counter of revision 0 wraps and one of revision 1 stops, as
+given under Counters at their limit.
 
 A 48-bit value is read and written in two halves, and the order matters:
 
@@ -610,6 +616,70 @@ A 48-bit value is read and written in two halves, and the order matters:
 A preset replaces the count, so an event counted at the same edge is lost. Counting continues from the preset value
 at the next edge. A counter's clock gate opens for a preset as well as for an event, so a preset of an idle counter
 takes effect.
+
+Counters at their limit
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision 0 every counter counts modulo 2^48 and wraps to a small value with no sign of it. The cycle counter
+wraps 2^48 cycles after a core reset, which is about 66.5 hours at 1.175 GHz, and a profile read across the wrap
+gives a small count that looks valid.
+
+In revision 1 every counter, 0 to 3\ ``L``\ +1 (0 to 16), stops at 2^48-1 (0xFFFF_FFFF_FFFF). Where the count plus
+the increment of an edge would exceed 2^48-1, the counter takes 2^48-1, and it keeps that value while events go
+on. A count of 2^48-1 therefore means that the counter has reached its limit. The next value at the limit, for
+each kind of counter and each increment it can take at one edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 20 22 22
+
+   * - Counter *n*
+     - Increment
+     - Count before the edge
+     - Revision 0
+     - Revision 1
+   * - 3\ *k* (operations), 3\ *k*\ +2 (branches)
+     - 1
+     - 2^48-2
+     - 2^48-1
+     - 2^48-1
+   * - 3\ *k* (operations), 3\ *k*\ +2 (branches)
+     - 1
+     - 2^48-1
+     - 0
+     - 2^48-1
+   * - 3\ *k*\ +1 (forwards), 3\ ``L`` (loads)
+     - 1
+     - 2^48-1
+     - 0
+     - 2^48-1
+   * - 3\ *k*\ +1 (forwards), 3\ ``L`` (loads)
+     - 2
+     - 2^48-3
+     - 2^48-1
+     - 2^48-1
+   * - 3\ *k*\ +1 (forwards), 3\ ``L`` (loads)
+     - 2
+     - 2^48-2
+     - 0
+     - 2^48-1
+   * - 3\ *k*\ +1 (forwards), 3\ ``L`` (loads)
+     - 2
+     - 2^48-1
+     - 1
+     - 2^48-1
+   * - 3\ ``L``\ +1 (cycles)
+     - 1, every edge
+     - 2^48-1
+     - 0
+     - 2^48-1
+
+An increment of 0 leaves every count as it is. Both revisions treat a counter at 2^48-1 like any other count in
+everything else. A preset replaces it, and counting goes on from the preset value at the next edge, so a preset to
+2^48-2 followed by an increment of 2 gives 2^48-1 in revision 1. A core reset clears it to 0. A low-half read
+during traffic copies 2^48-1 whole, so the low half reads 0xFFFFFFFF and the high half 0xFFFF. The two-half read
+and write, the handshake, the edge at which each event is counted and the clock gating are the same in both
+revisions.
 
 
 Lane enables

@@ -220,11 +220,18 @@ The APB block is an APB3 completer on ``pclk`` with CONTROL, STATUS, CONFIG and 
 (three per lane, then load writebacks and cycles). Its inputs are registered at the pins, and it serves an access
 when the registered PSEL and PENABLE are both high, so it never depends on having seen the setup phase. PREADY is
 low while the block is in reset, which lets an access that started just after reset wait and then be served exactly
-once. After PREADY the block waits for the registered PENABLE to fall before it serves another access.
+once. After PREADY the block waits for the registered PENABLE to fall before it serves another access. CONFIG holds
+constants, ``NUM_LANES`` in [3:0] and the revision in [11:8] (0 in revision 0, 1 in revision 1).
 
 The counters live in the ``clk`` domain. Each event is registered once at the counters, which sit together while
 their sources are spread over the block, so every counter sees its events one cycle late. A
 preset and an event that reach one counter at the same edge give the preset value.
+
+In revision 0 each counter loads the 48-bit sum of its count and the edge's increment, and wraps. In revision 1 the
+sum is 49 bits wide and its carry out selects all ones, so the counter stops at 2^48-1. The count is at most 2^48-1
+and the increment at most 2, so the carry is exactly the overflow, and no compare is needed. The clock gate enable
+is the same in both revisions, so a counter at its limit still takes the clock for each event and loads all ones
+again.
 
 Only two kinds of counter access cross into ``clk``. A low-half read copies all 48 bits of one counter into the
 core's hold register, and the APB side captures them into its read register. A high-half write sends the 16 written
@@ -596,6 +603,45 @@ its fall, several ``pclk`` edges before the APB side leaves reset, and the core 
 the APB side sends a new request. It would take a core clock slower than the APB clock for the acknowledge to
 outlast the APB side's reset. No run can catch the mutant, and we list it as a survivor that no test reaches. This
 rests on the reasoning above, and we have not proved it formally.
+
+
+Revision 1
+----------
+
+Revision 1 (release 1.2) is a functional ECO of release 1.1 (commit 6309cc8). Its counters stop at 2^48-1 instead
+of wrapping, and CONFIG[11:8] reads 1 (Chinle-IEX interface, Counters at their limit). The cycle counter of
+revision 0 wraps after about 66.5 hours at 1.175 GHz, and a profile read across the wrap gives a small count that
+looks valid.
+
+Release 1.1's RTL, model, bench and constraints stay as they are, so that make still rebuilds its database, and the
+layout change is made as an ECO on its routed layout. The source change stands as three patches in ``eco/``, for
+the RTL, the reference model and the bench, which ``make rev1-sources`` applies to a copy under
+``build/iex/rev1/src``. ``eco/design.json`` names the patched copies, and ``signoff/iex_rev1.toml`` signs revision
+1 off against the same limits as release 1.1. The RTL change is the 49-bit sum and its select in the counter
+module and the revision in CONFIG. Register names, the clock gate enables, the handshake and the pipeline are
+unchanged.
+
+The revision 1 bench keeps every run of revision 0 with its stimulus. Where a run checks CONFIG or a count past
+2^48-1, it expects revision 1's value, so ``+test=counters`` now sees its presets just below 2^48 end at 2^48-1.
+The bench adds one run, because the sign-off command takes twelve at most:
+
+``+test=saturation`` reads CONFIG and writes it (PSLVERR), then presets the issue counter of lane 1, the forward
+counter of lane 3, the branch counter of lane 4, the load counter and the cycle counter near 2^48-1. Exact events
+on idle lanes take each to 2^48-2 and then to 2^48-1, with an increment of 2 from 2^48-4 and from 2^48-2 on the
+forward and load counters, and then go on at the limit by 1 and by 2. Each step is read in two halves and compared
+exactly. The run then presets counters at the limit to new values, 2^48-1 and 2^48-2 among them, and counts on
+from them, presets every counter to 2^48-5 and reads each at 2^48-1 in mid-traffic, presets a busy counter at the
+limit in traffic, and finally applies a core reset in mid-traffic, after which every counter reads 0 and the cycle
+counter counts again from 0.
+
+The function sign-off of revision 1, ``signoff run signoff/iex_rev1.toml --only lock,design,bench,coverage,mutants``
+at four threads, passed in 303 s of wall time. The twelve runs end with ``BENCH PASS`` and take 2.3 s of simulation
+together. Lines and branches are covered at 100%, with one written exclusion in ``signoff/iex_rev1.toml`` for the
+arm of the ARM state that waits for the previous acknowledge, which the specified clocks never reach. The bench
+caught 30 of 30 mutants and 19 of 20 in control logic. The survivor (95 in this draw) is the inverted state match
+of the read register's upper bits described under Verification. The bench of revision 0 still passes on release
+1.1's sources. Gate simulation, equivalence, timing and the layout checks of revision 1 need its ECO netlist and
+layout, and were not part of this run.
 
 
 Status
