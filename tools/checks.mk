@@ -204,7 +204,8 @@ check-cases: $(SYNTH_NETLIST) $(if $(LAST_LAYOUT_STAGE),$(CHECKS)/netlist/iex_$(
 # Hand-off views
 # Each view is read back as the integration of the block reads it: the abstract LEF in
 # OpenROAD, the GDS in KLayout, and the netlist with its parasitics and constraints and the
-# Liberty models in OpenSTA, one corner a session. The views are only read, so the target
+# Liberty models in OpenSTA, one corner a session. Each model's minimum period is held to the
+# clock's period in the constraints of its corner. The views are only read, so the target
 # names no file that make could rebuild, and each script says which view is missing.
 VIEW_DIR ?= $(BUILD)/views
 VIEW_LAYOUT_DEF ?= $(BUILD)/final/iex_final.def
@@ -229,7 +230,7 @@ VIEW_STA = $(STA) -no_splash -threads $(CHECK_THREADS) -exit
 define view_check
 log=$(VIEW_CHECKS)/$(1).log; \
 $(2) > $$log 2>&1; status=$$?; \
-grep -hE "^(outline|[0-9]+ (ports|cells|drivers|endpoints|datapath)|Slices: [0-9]|scan_en held|clk |VDD|VSS|obstructions|iex |(func|shift) |port |[a-z0-9_]+\[[0-9]+\] |  |PASS|FAIL)" $$log; \
+grep -hE "^(outline|[0-9]+ (ports|cells|drivers|endpoints|datapath)|Slices: [0-9]|scan_en held|clk |VDD|VSS|obstructions|iex |(func|shift) |port |minimum period |[a-z0-9_]+\[[0-9]+\] |  |PASS|FAIL)" $$log; \
 if [ $$status -ne 0 ] || ! grep -q "^PASS" $$log; then tail -3 $$log; echo "$(1): exit $$status"; failed="$$failed $(1)"; fi
 endef
 
@@ -254,10 +255,11 @@ check-views:
 	      BLOCK_PORTS=$$ports $(VIEW_STA) scripts/views/check_netlist.tcl); \
 	  done; \
 	  $(call view_check,liberty_$$corner,$(VIEW_ENV) VIEW_LIBERTY=$(VIEW_DIR)/iex_$$corner.lib \
-	    BLOCK_PORTS=$(VIEW_CHECKS)/block_ports_$$corner.txt $(VIEW_STA) scripts/views/check_liberty.tcl); \
+	    VIEW_SDC=$(VIEW_DIR)/iex_func_$$corner.sdc BLOCK_PORTS=$(VIEW_CHECKS)/block_ports_$$corner.txt \
+	    $(VIEW_STA) scripts/views/check_liberty.tcl); \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL views:$$failed"; exit 1; fi; \
-	echo "PASS views: LEF, GDS, netlist with parasitics in both modes, Liberty at SS and FF"
+	echo "PASS views: LEF, GDS, netlist with parasitics in both modes, Liberty at SS and FF within the clock periods"
 
 # The slice placement script on the block's floorplan in a session of its own
 check-views-slices:
