@@ -1,0 +1,83 @@
+# Revision 1: synthesis of the patched RTL, and the ECO on release 1.1's routed layout
+
+REV1 = $(BUILD)/rev1
+REV1_RTL_FILES = $(addprefix $(REV1)/src/,$(RTL_FILES))
+REV1_SYNTH_NETLIST = $(REV1)/synth/iex_synth.v
+REV1_RESULTS = $(FLOW_WORK)/results/asap7/iex/rev1
+
+# Registers that the patch assigns
+# The counters saturate, and the read data takes the revision in CONFIG[11:8], whose only bit
+# that is set is bit 8.
+REV1_ENDS = u_counters.g_counter[*].value[*]* u_apb.prdata_q[8]*
+
+# Target density of the new cells' placement, the global placer's default
+ECO_DENSITY = 0.7
+
+.PHONY: rev1-synth rev1-patch rev1-eco rev1-final rev1-gds
+
+$(eval $(call stamp,rev1_synth,$(REV1_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk tools/eco.mk,NUM_LANES=$(NUM_LANES)))
+$(eval $(call stamp,rev1_patch,$(SYNTH_NETLIST) $(REV1_SYNTH_NETLIST) $(BUILD)/final/iex_final.v \
+  scripts/eco/cone_patch.py eco/rev1.mk))
+$(eval $(call stamp,rev1_eco,$(BUILD)/final/iex_final.odb $(REV1)/eco/patch.tcl $(STAMP_DIR)/workload.sha \
+  $(FLOW_SETTINGS) tools/eco.mk eco/rev1.mk flow/eco_rev1.tcl $(FINAL_SCRIPTS)))
+$(eval $(call stamp,rev1_gds,$(REV1)/final/iex_final.def $(FLOW_SETTINGS)))
+
+$(REV1_RTL_FILES): $(REV1)/src/complete
+
+# Synthesis of the patched RTL
+rev1-synth: $(REV1_SYNTH_NETLIST)
+
+$(REV1_SYNTH_NETLIST): $(STAMP_DIR)/rev1_synth.sha
+	mkdir -p $(@D)
+	$(call run_patched_synthesis,$(REV1_RTL_FILES),$@)
+	cat $(@D)/threshold.rpt
+
+# Patch: the new cones of the changed registers
+rev1-patch: $(REV1)/eco/patch.tcl
+
+$(REV1)/eco/patch.tcl: $(STAMP_DIR)/rev1_patch.sha
+	mkdir -p $(@D)
+	python3 scripts/eco/cone_patch.py --prefix rev1 --ends $(REV1_ENDS) \
+	  --old $(SYNTH_NETLIST) --new $(REV1_SYNTH_NETLIST) --layout $(BUILD)/final/iex_final.v \
+	  --lef $(filter-out %tech_1x_201209.lef,$(SYNTH_LEFS)) --tcl $@ --report $(REV1)/eco/cones.rpt
+
+# ECO on the routed layout, then the final database, netlist and parasitics
+rev1-eco rev1-final: $(REV1)/final/iex_final.def
+
+$(REV1)/final/iex_final.def: $(STAMP_DIR)/rev1_eco.sha | $(WORKLOAD_VCD)
+	rm -rf $(REV1_RESULTS)
+	mkdir -p $(REV1_RESULTS) $(@D) $(REV1)/eco
+	cp $(BUILD)/final/iex_final.odb $(REV1_RESULTS)/6_start.odb
+	cp $(BUILD)/final/iex_final.sdc $(REV1_RESULTS)/6_start.sdc
+	$(call REV1_LAYOUT_RUN,flow/eco_rev1.tcl) ECO_PATCH=$(CURDIR)/$(REV1)/eco/patch.tcl ECO_PREFIX=rev1 \
+	  REPORT=$(CURDIR)/$(REV1)/eco/eco.rpt ECO_EXCEPT=$(CURDIR)/$(REV1)/eco/except.txt \
+	  ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" ECO_DENSITY=$(ECO_DENSITY)
+	cp $(REV1_RESULTS)/6_1_fill.sdc $(REV1_RESULTS)/6_final.sdc
+	$(REV1_FLOW_MAKE) do-6_report
+	rm -f $(REV1)/eco/final_timing.rpt
+	$(call REV1_LAYOUT_RUN,flow/route_report.tcl) MODE=func MODE_SDC=$(CURDIR)/$(FUNC_SDC) \
+	  REPORT=$(CURDIR)/$(REV1)/eco/final_timing.rpt
+	$(call REV1_LAYOUT_RUN,flow/route_report.tcl) MODE=shift MODE_SDC=$(CURDIR)/$(SHIFT_SDC) \
+	  REPORT=$(CURDIR)/$(REV1)/eco/final_timing.rpt
+	cp $(REV1_RESULTS)/6_final.odb $(REV1)/final/iex_final.odb
+	cp $(REV1_RESULTS)/6_final.sdc $(REV1)/final/iex_final.sdc
+	cp $(REV1_RESULTS)/6_final.v $(REV1)/final/iex_final.v
+	cp $(REV1_RESULTS)/6_final.def $@
+	cat $(REV1)/eco/eco.rpt
+	grep -A3 '^mode' $(REV1)/eco/final_timing.rpt
+
+$(REV1)/final/iex_final.odb $(REV1)/final/iex_final.v: $(REV1)/final/iex_final.def
+
+# GDS of revision 1
+rev1-gds: $(REV1)/final/iex_final.gds
+
+$(REV1)/final/iex_final.gds: $(STAMP_DIR)/rev1_gds.sha
+	$(REV1_FLOW_MAKE) do-gds
+	cp $(REV1_RESULTS)/6_final.gds $@
+
+# Hand-off views of revision 1
+.PHONY: rev1-views
+
+rev1-views: $(REV1)/views/complete
+
+$(eval $(call views_rule,$(REV1)/final,$(REV1)/views,rev1_views))
