@@ -41,7 +41,7 @@ CTS_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/report_timing.tcl tools/layout
 ROUTE_SCRIPTS = flow/route.tcl flow/report_timing.tcl tools/layout_power.tcl
 ECO_SCRIPTS = flow/eco.tcl tools/layout_power.tcl
 FINAL_SCRIPTS = flow/route_final.tcl flow/route_report.tcl
-VIEW_SCRIPTS = flow/views.tcl
+VIEW_SCRIPTS = flow/views.tcl flow/views_parasitics.tcl
 
 $(eval $(call stamp,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk,NUM_LANES=$(NUM_LANES)))
 $(eval $(call stamp,floorplan,$(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_SETTINGS) $(FLOORPLAN_SCRIPTS)))
@@ -56,8 +56,6 @@ $(eval $(call stamp,eco,$(BUILD)/route/iex_route.odb $(FUNC_SDC) $(STAMP_DIR)/wo
   $(ECO_SCRIPTS)))
 $(eval $(call stamp,final,$(BUILD)/eco/iex_eco.odb $(FLOW_SETTINGS) $(FINAL_SCRIPTS)))
 $(eval $(call stamp,gds,$(BUILD)/final/iex_final.def $(FLOW_SETTINGS)))
-$(eval $(call stamp,views,$(BUILD)/final/iex_final.odb $(BUILD)/final/iex_final.gds $(FUNC_SDC) $(SHIFT_SDC) \
-  $(FLOW_SETTINGS) $(VIEW_SCRIPTS)))
 
 # The stage outputs that the stamps above hash
 $(BUILD)/floorplan/iex_floorplan.odb: $(BUILD)/floorplan/iex_floorplan.def
@@ -156,24 +154,42 @@ $(BUILD)/final/iex_final.gds: $(STAMP_DIR)/gds.sha
 	$(FLOW_MAKE) do-gds
 	cp $(FLOW_RESULTS)/6_final.gds $@
 
-# Hand-off views: abstract LEF, Liberty at SS and FF, netlist, parasitics and constraints.
-# The views count as made only once every session has ended, so a failed session leaves no
-# set that make would take as complete.
+# Hand-off views: abstract LEF, Liberty at SS and FF, netlist, parasitics and constraints, made
+# from the final layout in the folder $(1) into the folder $(2), with the stamp $(3).
+# Each corner's parasitics are extracted by OpenROAD from the final DEF, as sign-off extracts
+# them, and the router's sessions of that corner read them. The views count as made only once
+# every session has ended, so a failed session leaves no set that make would take as complete.
+VIEW_EXTRACTION = $(FLOW_MAKE) OPENROAD_EXE=$(OPENROAD) run RUN_LOG_NAME_STEM=views_parasitics \
+                  RUN_SCRIPT=$(CURDIR)/flow/views_parasitics.tcl
+
+define views_rule
+$(eval $(call stamp,$(3),$(1)/iex_final.odb $(1)/iex_final.def $(1)/iex_final.gds $(1)/iex_final.v \
+  $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SETTINGS) $(VIEW_SCRIPTS)))
+
+$(2)/complete: $(STAMP_DIR)/$(3).sha
+	rm -rf $(2)
+	mkdir -p $(2)
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(2)/iex_func_model.sdc
+	grep -v '^set_driving_cell' $(SHIFT_SDC) > $(2)/iex_shift_model.sdc
+	$(VIEW_EXTRACTION) VIEW_CORNER=slow VIEW_DEF=$(CURDIR)/$(1)/iex_final.def VIEW_SPEF=$(CURDIR)/$(2)/iex_slow.spef
+	$(VIEW_EXTRACTION) VIEW_CORNER=fast VIEW_DEF=$(CURDIR)/$(1)/iex_final.def VIEW_SPEF=$(CURDIR)/$(2)/iex_fast.spef
+	$(call LAYOUT_RUN,flow/views.tcl) VIEW_CORNER=slow VIEW_MODE=func \
+	  VIEW_DATABASE=$(CURDIR)/$(1)/iex_final.odb VIEW_DIR=$(CURDIR)/$(2)
+	$(call LAYOUT_RUN,flow/views.tcl) VIEW_CORNER=fast VIEW_MODE=func \
+	  VIEW_DATABASE=$(CURDIR)/$(1)/iex_final.odb VIEW_DIR=$(CURDIR)/$(2)
+	$(call LAYOUT_RUN,flow/views.tcl) VIEW_CORNER=slow VIEW_MODE=shift \
+	  VIEW_DATABASE=$(CURDIR)/$(1)/iex_final.odb VIEW_DIR=$(CURDIR)/$(2)
+	$(call LAYOUT_RUN,flow/views.tcl) VIEW_CORNER=fast VIEW_MODE=shift \
+	  VIEW_DATABASE=$(CURDIR)/$(1)/iex_final.odb VIEW_DIR=$(CURDIR)/$(2)
+	cp $(1)/iex_final.gds $(2)/iex.gds
+	cp $(1)/iex_final.v $(2)/iex.v
+	ls -l $(2)
+	touch $$@
+endef
+
 views: $(VIEW_DIR)/complete
 
-$(VIEW_DIR)/complete: $(STAMP_DIR)/views.sha
-	rm -rf $(VIEW_DIR)
-	mkdir -p $(VIEW_DIR)
-	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEW_DIR)/iex_func_model.sdc
-	grep -v '^set_driving_cell' $(SHIFT_SDC) > $(VIEW_DIR)/iex_shift_model.sdc
-	$(call LAYOUT_RUN,flow/views.tcl) VIEW_CORNER=slow VIEW_MODE=func VIEW_DIR=$(CURDIR)/$(VIEW_DIR)
-	$(call LAYOUT_RUN,flow/views.tcl) VIEW_CORNER=fast VIEW_MODE=func VIEW_DIR=$(CURDIR)/$(VIEW_DIR)
-	$(call LAYOUT_RUN,flow/views.tcl) VIEW_CORNER=slow VIEW_MODE=shift VIEW_DIR=$(CURDIR)/$(VIEW_DIR)
-	$(call LAYOUT_RUN,flow/views.tcl) VIEW_CORNER=fast VIEW_MODE=shift VIEW_DIR=$(CURDIR)/$(VIEW_DIR)
-	cp $(BUILD)/final/iex_final.gds $(VIEW_DIR)/iex.gds
-	cp $(BUILD)/final/iex_final.v $(VIEW_DIR)/iex.v
-	ls -l $(VIEW_DIR)
-	touch $@
+$(eval $(call views_rule,$(BUILD)/final,$(VIEW_DIR),views))
 
 # Early sign-off on the placed layout
 early: $(BUILD)/place/iex_place.def
@@ -185,6 +201,11 @@ picture: $(BUILD)/final/iex_final.def
 	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/pictures/iex_final.png PICTURE_RESOLUTION=0.05 \
 	  PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -no_init flow/picture.tcl
 	convert $(BUILD)/pictures/iex_final.png -resize 640x640 -colors 64 runs/iex_final.png
+
+# Revision 1: patched sources, synthesis and the ECO on the release layout
+include tools/eco.mk
+include eco/sources.mk
+include eco/rev1.mk
 
 # Layout checks: start utilization on the floorplan, the rest on the final layout
 LAYOUT_CHECK = $(OPENROAD) -exit -no_splash -no_init -threads $(NUM_CORES)

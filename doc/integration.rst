@@ -253,6 +253,13 @@ with the port budgets counted from the register nearest that corner's mean arriv
 write the Liberty model of their corner, so the models hold the functional mode only, and the slow one writes the
 abstract. These four constraint files are the ones for the top. ``iex_func_model.sdc`` and ``iex_shift_model.sdc`` in
 the same folder are only their sources, and they load only beside the sign-off command's SDC helper.
+
+The parasitics are extracted for the views, as sign-off extracts them, and not taken from the flow. Before the
+sessions of a corner, OpenROAD extracts the final DEF with that corner's libraries, the kit's rules and the
+platform's via resistance, and writes ``iex_slow.spef`` or ``iex_fast.spef``. The sessions of the corner read that
+file, so each model is timed on the parasitics that ship beside it. The kit's rules hold one model, which sign-off
+also takes at both corners, so the two files hold the same parasitics. The flow's own extraction, by the router,
+gives 9% more wire capacitance, and a model written from it missed the period at SS (``runs/views.rst``).
 ``make check-views`` reads each view back on its own and fails on a view that is missing, empty or does not load.
 The bad inputs of ``tests/cases/views`` show that each check fails (``make check-views-cases``).
 
@@ -275,9 +282,10 @@ constraints              ``iex_func_slow.sdc``,    read with the netlist above, 
                          ``iex_shift_fast.sdc``
 Liberty models           ``iex_slow.lib``,         OpenSTA: setup and hold arcs at every data input from its
                          ``iex_fast.lib``          clock, clock-to-output arcs at every output, period and
-                                                   clock tree arcs at both clocks, and ten named ports timed
-                                                   through the model against the netlist with its parasitics,
-                                                   within 5 ps
+                                                   clock tree arcs at both clocks, each clock's minimum period
+                                                   at most its period in the constraints of the same corner,
+                                                   and ten named ports timed through the model against the
+                                                   netlist with its parasitics, within 5 ps
 =======================  ========================  =============================================================
 
 The resets have setup arcs only, because the constraints check no hold on them, and ``scan_en`` has none, because
@@ -293,25 +301,31 @@ cell but ``fakeregfile_32x46``. The netlist has 126 drivers without parasitics, 
 Each Liberty model has setup and hold arcs at 646 inputs and clock-to-output arcs at all 456 outputs. The abstract
 equals release 1.0's in outline, pins and supply shapes (``scripts/views/compare_lef.py``).
 
-Worst slack of the netlist with its parasitics and each mode's constraints at their own corner, in ps, in the
-read-back of the release 1.1 views, beside the release 1.1 run's slack check:
+Worst slack of the netlist with its parasitics and each mode's constraints at their own corner, in ps, beside the
+release 1.1 run's slack check. The release 1.1 views carried the flow's parasitics. The views of their own
+extraction were made from the same layout, rebuilt from d19e420, whose sign-off slacks equal the release run's:
 
-=====  ======  =====  =========  ===========  ====================================================
-Mode   Corner  Check  Read-back  Release run  Read-back's worst endpoint
-=====  ======  =====  =========  ===========  ====================================================
-func   SS      setup  +0.8       +7.4         ``g_lane[2].u_lane.rr_operand2[9]``
-func   SS      hold   +16.6      +27.1        ``u_apb.pwdata_q[24]``
-func   FF      setup  +200.0     +201.1       ``scan_out[10]``
-func   FF      hold   +1.7       +7.7         ``u_load.g_port[0].tag_q[4]``
-shift  SS      setup  +1,920.6   +1,915.7     ``u_load.g_port[0].u_gate.u_icg/ENA``
-shift  SS      hold   +16.6      +27.1        ``u_apb.pwdata_q[24]``
-shift  FF      setup  +2,070.5   +2,068.2     ``u_load.g_port[0].u_gate.u_icg/ENA``
-shift  FF      hold   +1.7       +7.7         ``u_load.g_port[0].tag_q[4]``
-=====  ======  =====  =========  ===========  ====================================================
+=====  ======  =====  ============  ==========  ===========  ===============================================
+Mode   Corner  Check  Release 1.1   Own         Release run  Worst endpoint with own extraction
+                      views         extraction
+=====  ======  =====  ============  ==========  ===========  ===============================================
+func   SS      setup  +0.8          +7.4        +7.4         ``u_counters.g_counter[12].value[47]``
+func   SS      hold   +16.6         +18.9       +27.1        ``u_apb.pwdata_q[24]``
+func   FF      setup  +200.0        +202.3      +201.1       ``scan_out[10]``
+func   FF      hold   +1.7          +0.5        +7.7         ``u_load.g_port[0].tag_q[4]``
+shift  SS      setup  +1,920.6      +1,922.3    +1,915.7     ``u_load.g_port[0].u_gate.u_icg/ENA``
+shift  SS      hold   +16.6         +18.9       +27.1        ``u_apb.pwdata_q[24]``
+shift  FF      setup  +2,070.5      +2,071.0    +2,068.2     ``u_load.g_port[0].u_gate.u_icg/ENA``
+shift  FF      hold   +1.7          +0.5        +7.7         ``u_load.g_port[0].tag_q[4]``
+=====  ======  =====  ============  ==========  ===========  ===============================================
 
-The views' parasitics are the flow's extraction, one file for both corners, and sign-off extracts afresh, so the
-register setup at SS reads 6.6 ps lower in the read-back. The worst holds of the read-back are on input paths into
-their first registers, lower than the release run's for two reasons. The hand-off constraints have no driving
+With the flow's parasitics the register setup at SS read 6.6 ps lower than sign-off's, and the SS model's minimum
+period at ``clk`` was 852.4 ps, over the period. With their own extraction the views read sign-off's register setup
+at SS, and the models' minimum periods at ``clk`` are 845.9 ps at SS and 528.8 ps at FF. The SS figure is 2.3 ps
+above the 843.6 ps that sign-off's slack gives, because the router's timer, which writes the model, reads the path
+into ``g_lane[4].u_lane.ex2_result[0]`` at +5.1 ps, where OpenSTA meets every register path with 7.4 ps or more on
+the same parasitics. The worst holds of the
+read-back are on input paths into their first registers, lower than the release run's for two reasons. The hand-off constraints have no driving
 cells, so an input reaches its first register sooner than behind the BUFx2 that the sign-off constraints put at
 every input. And the budgets count from one reference register per clock, the one nearest the mean at that corner,
 while the first registers of ``apb_pwdata`` and ``load_tag`` take their clock later than that register. The top
@@ -367,15 +381,13 @@ What was not checked
   parasitics and the shift constraints of each corner. They carry no power data, and their ``area`` (13,473.7 um2)
   is a sum of cell areas, not the outline's.
 * Of the model's arcs only the ten named ports were compared in value, at SS and FF. The other ports were checked
-  for the presence of their arcs. The minimum period and pulse width arcs were not compared. The
-  minimum period is the period less the worst register-to-register setup slack of the views' parasitics, so it
-  already holds the 25 ps setup uncertainty. In release 1.1 it is 852.4 ps at SS, 1.4 ps over the period, because
-  the flow's extraction times one path into ``g_lane[4].u_lane.ex2_result[0]`` at -1.4 ps (the flow's final report),
-  while sign-off's extraction meets every register path at SS with at least 7.4 ps.
+  for the presence of their arcs. The minimum period was compared with the clock's period only, and the pulse width
+  arcs were not compared. The minimum period is the period less the worst register-to-register setup slack of the
+  views' parasitics, so it already holds the 25 ps setup uncertainty.
 * The reset pins carry no input delay, so OpenSTA does not time the one-period bound from ``rst_n`` and ``presetn``
   to their synchronizers' first stages in either mode, and the read-back lets those three endpoints pass untimed.
-* The parasitics are one extraction of the flow, used at both corners. Sign-off's own extraction gave 6.6 ps more
-  register setup at SS in the release 1.1 run.
+* The views' extraction was compared with sign-off's on the release 1.1 layout only, where both gave 206.48 pF of
+  wire capacitance. The SS and FF files are equal because the kit's rules hold one model.
 * The read-back did not simulate the netlist or prove it equal to anything. The release run simulated the final
   netlist and proved it equal to the synthesized netlist, with ``scan_en`` at 0 only.
 * Every path through a payload macro rests on its typical-only view, so those slacks and arcs are estimates.

@@ -15,8 +15,13 @@ if {$corner eq "slow"} {
 foreach lib $libraries {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_db $::env(VIEW_DATABASE)
+
+# Parasitics of the corner
+# They come from OpenROAD's extraction of the final DEF (flow/views_parasitics.tcl), which is
+# sign-off's. The layout tool's own extraction of the same layout, with the same rules and via
+# resistance, gave 9% more wire capacitance and a model that missed the period at SS.
+read_spef $views/iex_$corner.spef
 
 # Constraints without the driving cells
 # The driving cell of the clock port would be counted into every arc of the model, and the
@@ -32,7 +37,6 @@ if {$mode eq "func"} {
   # The model holds the tree's own latency, not the source's
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -library_name iex_$corner -cell_name iex $views/iex_$corner.lib
-  file copy -force $::env(RESULTS_DIR)/6_final.spef $views/iex_$corner.spef
   if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/iex.lef
   }

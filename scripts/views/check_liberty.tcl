@@ -27,6 +27,36 @@ proc arc_roles {cell} {
   return $roles
 }
 
+# Largest minimum period of a clock pin in the model's text, in ps
+proc model_min_period {path clock} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+    error "$path does not count time in ps"
+  }
+  set start [string first "pin(\"$clock\")" $text]
+  if {$start < 0} {
+    return ""
+  }
+  set end [string first "pin(" $text [expr {$start + 1}]]
+  if {$end < 0} {
+    set end [string length $text]
+  }
+  set largest ""
+  set inside 0
+  foreach line [split [string range $text $start [expr {$end - 1}]] \n] {
+    if {[regexp {timing_type\s*:\s*(\w+)} $line -> type]} {
+      set inside [expr {$type eq "minimum_period"}]
+    } elseif {$inside && [regexp {values\("([-0-9.eE+]+)"\)} $line -> value]} {
+      if {$largest eq "" || $value > $largest} {
+        set largest $value
+      }
+    }
+  }
+  return $largest
+}
+
 # Top-level copy of the block, one instance with every port brought out by name
 proc write_wrapper {path ports} {
   set directions [dict create]
@@ -111,6 +141,26 @@ proc check {} {
   puts "[llength $ports] ports: [dict get $counts setup] with setup, [dict get $counts hold] with hold,\
     [dict get $counts output] with clock to output arcs"
 
+  # Minimum period of each clock against its period in the constraints
+  # A top that times the block with its model reads a violation wherever the model's minimum
+  # period is over the clock's period.
+  set sdc [view_file VIEW_SDC]
+  set periods [sdc_periods $sdc]
+  foreach clock $::clock_ports {
+    set period [dict get $periods $clock]
+    set minimum [model_min_period $liberty $clock]
+    if {$minimum eq ""} {
+      lappend violations "the model gives $clock no minimum period"
+      continue
+    }
+    puts [format "minimum period of %s: %.1f ps in the model, period %.1f ps in %s, %+.1f ps" \
+      $clock $minimum $period [file tail $sdc] [expr {$period - $minimum}]]
+    if {$minimum > $period} {
+      lappend violations [format "minimum period of %s is %.1f ps in the model, over its period of %.1f ps" \
+        $clock $minimum $period]
+    }
+  }
+
   # Named ports through the model
   set wrapper [file join [setting VIEW_WORK] view_top.v]
   write_wrapper $wrapper $ports
@@ -118,7 +168,7 @@ proc check {} {
   if {![link_design view_top]} {
     error "the model does not link in a top-level copy"
   }
-  port_clocks
+  port_clocks $periods
   set figures [port_figures]
   write_figures [file join [setting VIEW_WORK] model_ports.txt] $figures
 

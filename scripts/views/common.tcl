@@ -78,16 +78,34 @@ set ::hold_uncertainty 8
 
 # The model's delay arcs carry no derate, while its setup and hold arcs already hold the
 # block's own, so the model takes the 5% on cell delays that a top applies to every cell.
-proc port_clocks {} {
+proc port_clocks {periods} {
   set_timing_derate -early 0.95 -cell_delay
   set_timing_derate -late 1.05 -cell_delay
-  create_clock -name clk -period 851 [get_ports clk]
-  create_clock -name pclk -period 4000 [get_ports pclk]
+  create_clock -name clk -period [dict get $periods clk] [get_ports clk]
+  create_clock -name pclk -period [dict get $periods pclk] [get_ports pclk]
   set_clock_uncertainty -setup $::setup_uncertainty [get_clocks {clk pclk}]
   set_clock_uncertainty -hold $::hold_uncertainty [get_clocks {clk pclk}]
   set_propagated_clock [get_clocks {clk pclk}]
   set_case_analysis 0 [get_ports scan_en]
   set_load 5 [all_outputs]
+}
+
+# Period of each clock in a constraint file that write_sdc wrote
+proc sdc_periods {path} {
+  set file [open $path]
+  set periods [dict create]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^create_clock\s+-name\s+(\S+)\s+-period\s+([0-9.]+)\s} $line -> name period]} {
+      dict set periods $name $period
+    }
+  }
+  close $file
+  foreach clock {clk pclk} {
+    if {![dict exists $periods $clock]} {
+      error "$path creates no clock $clock"
+    }
+  }
+  return $periods
 }
 
 # Port timing in the Liberty's terms: setup and hold time at an input, longest and
