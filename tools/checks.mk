@@ -73,6 +73,7 @@ EQUIV_NETLIST ?= $(if $(filter synth,$(EQUIV_STAGE)),$(SYNTH_NETLIST),$(CHECKS)/
 EQUIV_HINTS ?= $(SYNTH_DIR)/stages
 EQUIV_BUDGET ?= 1800
 EQUIV_DIR ?= $(CHECKS)/equivalence
+EQUIV_RTL_FILES ?= $(RTL_FILES)
 checks_empty :=
 checks_space := $(checks_empty) $(checks_empty)
 checks_comma := ,
@@ -85,7 +86,7 @@ check-equivalence: $(EQUIV_NETLIST)
 	@tclsh scripts/equivalence/remove_output.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v iex scan_out
 	@$(SYNTHESIS_TOOL) ref --threads $(CHECK_THREADS) --top iex -G NUM_LANES=$(NUM_LANES) $(foreach lib,$(CHECK_LIBS),--lib $(lib)) \
 	  --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt \
-	  -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 \
+	  -o $(EQUIV_DIR)/in/reference.v $(EQUIV_RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/reference.log; echo "FAIL equivalence: no reference"; exit 1; }
 	@$(if $(EQUIV_HINTS),test -d $(EQUIV_HINTS) \
 	  || { echo "FAIL equivalence: no synthesis stages in $(EQUIV_HINTS)"; exit 1; })
