@@ -221,40 +221,99 @@ check-layout-cases: $(BUILD)/place/iex_place.def
 	LAYOUT_DEF=$(BUILD)/place/iex_place.def tclsh tests/cases/layout/run.tcl
 
 # Continuous integration
-# The function checks of the sign-off command (bench, coverage, mutants) run beside the layout
-# work, each at its own thread count: the flow at full size through routing and the ECO, the
-# early constraint check on the placed layout, the floorplan and scan checks, the equivalence of
-# the last netlist, and the layout and slack checks of the sign-off command on the routed
-# layout. Misses that signoff/pending lists leave it open, others fail it.
+# The function checks of the sign-off command (bench, coverage, mutants) run on the RTL and on
+# revision 1's patched copy beside the flow at full size through routing and the ECO, and the
+# early constraint check runs on the placed layout while the flow goes on. On the routed layout
+# the floorplan and scan checks, the equivalence of the last netlist, the slack check and the
+# other layout checks of the sign-off command then run side by side. Misses that signoff/pending
+# lists leave it open, others fail it.
 FUNCTION_CORES ?= 4
+REV1_FUNCTION_CORES ?= 3
+SLACK_CORES ?= 6
+LAYOUT_CORES ?= 4
 SIGNOFF_RUN = signoff run signoff/iex.toml -D build=$(BUILD) -j $(NUM_CORES)
+SIGNOFF_RUN_REV1 = signoff run signoff/iex_rev1.toml -D build=$(BUILD) -j $(NUM_CORES)
+CI_LOGS = $(BUILD)/ci
+CI_FUNCTION = signoff run signoff/iex.toml -D build=$(BUILD) -j $(FUNCTION_CORES) \
+              --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+CI_FUNCTION_REV1 = signoff run signoff/iex_rev1.toml -D build=$(BUILD) -j $(REV1_FUNCTION_CORES) \
+                   --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_rev1
+CI_SLACK = signoff run signoff/iex.toml -D build=$(BUILD) -j $(SLACK_CORES) --only slack \
+           --out build/signoff/ci_slack
+CI_LAYOUT = signoff run signoff/iex.toml -D build=$(BUILD) -j $(LAYOUT_CORES) \
+            --only placement,macros,grid,routing --out build/signoff/ci_layout
 
-.PHONY: ci-function ci-layout
+.PHONY: ci-function ci-function-rev1 ci-flow ci-early ci-final ci-layout ci-checks ci-slack ci-routing
 
-# The two parts run side by side, and everything under each of them runs serially: the stages
-# share the build folder, and a parallel make started a stage before its input was written.
+# One step, with its output in its own log
+# Steps side by side would mix their output, so each prints its verdict lines, or on a failure
+# the end of its log, at once when it ends.
+define ci_step
+	@mkdir -p $(CI_LOGS)
+	@echo "$(1): started"
+	@start=$$(date +%s); { $(2); } > $(CI_LOGS)/$(1).log 2>&1; status=$$?; \
+	  summary=$$(if [ $$status -eq 0 ]; then grep -hE '^(PASS|FAIL|OPEN|SIGNOFF) ' $(CI_LOGS)/$(1).log; \
+	    else echo "$(1): end of $(CI_LOGS)/$(1).log"; tail -n 40 $(CI_LOGS)/$(1).log; fi; \
+	    echo "$(1): exit $$status after $$(($$(date +%s) - start)) s"); \
+	  printf '%s\n' "$$summary"; exit $$status
+endef
+
+# Two phases
+# Only steps that read finished files run side by side, and the flow's stages stay serial, since
+# a parallel make once started a stage before its input was written. Each phase takes 15 threads
+# at most: the flow and the early check (NUM_CORES each) beside the two function runs, then the
+# routed layout's checks (NUM_CORES, SLACK_CORES, LAYOUT_CORES). The flow, the longest step of the
+# first phase, sets when the second starts.
 ci:
-	$(MAKE) -j 2 ci-function ci-layout
+	$(MAKE) -j 3 ci-function ci-function-rev1 ci-flow
+	$(MAKE) -j 3 ci-layout
 
 ci-function:
-	signoff run signoff/iex.toml -D build=$(BUILD) -j $(FUNCTION_CORES) \
-	  --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	$(call ci_step,function,$(CI_FUNCTION))
 
-ci-layout:
-	$(MAKE) -j 1 final
-	$(SIGNOFF_RUN) --early $(BUILD)/place/iex_place.def --out build/signoff/ci_early
-	$(MAKE) -j 1 check-layout
-	$(MAKE) -j 1 check-equivalence
-	$(SIGNOFF_RUN) --only placement,macros,grid,routing,slack --out build/signoff/ci_layout
+ci-function-rev1:
+	$(call ci_step,rev1_sources,$(MAKE) -j 1 rev1-sources)
+	$(call ci_step,function_rev1,$(CI_FUNCTION_REV1))
 
-# Sign-off: every stage to GDS and the views, the whole sign-off run, and the project's own
-# checks of what the command does not measure. The whole run writes its main figures to
-# runs/signoff.csv, which CI's partial runs are then held to.
-signoff: views
+# Flow, with the early check from placement on
+ci-flow:
+	$(call ci_step,place,$(MAKE) -j 1 place)
+	$(MAKE) -j 2 ci-early ci-final
+
+ci-early:
+	$(call ci_step,early,$(SIGNOFF_RUN) --early $(BUILD)/place/iex_place.def --out build/signoff/ci_early)
+
+ci-final:
+	$(call ci_step,final,$(MAKE) -j 1 final)
+
+# Checks of the routed layout
+# The project's checks share one step, because each make call hashes the stages' inputs into the
+# same stamp files, and two calls at once would race on them.
+ci-layout: ci-checks ci-slack ci-routing
+
+ci-checks:
+	$(call ci_step,check_layout,$(MAKE) -j 1 check-layout)
+	$(call ci_step,equivalence,$(MAKE) -j 1 check-equivalence)
+
+ci-slack:
+	$(call ci_step,slack,$(CI_SLACK))
+
+ci-routing:
+	$(call ci_step,layout,$(CI_LAYOUT))
+
+# Sign-off: every stage to GDS and the views of release 1.1 and of revision 1, its ECO, the
+# whole sign-off run of each, and the project's own checks of what the command does not
+# measure on each layout. The whole runs write their main figures to runs/signoff.csv, which
+# CI's partial runs are then held to.
+signoff: views rev1-views
 	$(SIGNOFF_RUN) --record --out build/signoff/iex
 	$(MAKE) check-layout
 	$(MAKE) checks
 	$(MAKE) check-views
+	$(SIGNOFF_RUN_REV1) --record --out build/signoff/iex_rev1
+	$(MAKE) rev1-check-layout
+	$(MAKE) rev1-checks
+	$(MAKE) rev1-check-views
 
 clean:
 	rm -rf $(BUILD)

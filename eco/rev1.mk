@@ -19,7 +19,8 @@ $(eval $(call stamp,rev1_synth,$(REV1_RTL_FILES) $(FUNC_SDC) tools/synth.tcl too
 $(eval $(call stamp,rev1_patch,$(SYNTH_NETLIST) $(REV1_SYNTH_NETLIST) $(BUILD)/final/iex_final.v \
   scripts/eco/cone_patch.py eco/rev1.mk))
 $(eval $(call stamp,rev1_eco,$(BUILD)/final/iex_final.odb $(REV1)/eco/patch.tcl $(STAMP_DIR)/workload.sha \
-  $(FLOW_SETTINGS) tools/eco.mk eco/rev1.mk flow/eco_rev1.tcl $(FINAL_SCRIPTS)))
+  $(FLOW_SETTINGS) tools/eco.mk eco/rev1.mk flow/eco_rev1.tcl scripts/eco/frozen_except.py \
+  signoff/iex_rev1.except.toml $(FINAL_SCRIPTS)))
 $(eval $(call stamp,rev1_gds,$(REV1)/final/iex_final.def $(FLOW_SETTINGS)))
 
 $(REV1_RTL_FILES): $(REV1)/src/complete
@@ -63,6 +64,9 @@ $(REV1)/final/iex_final.def: $(STAMP_DIR)/rev1_eco.sha | $(WORKLOAD_VCD)
 	cp $(REV1_RESULTS)/6_final.sdc $(REV1)/final/iex_final.sdc
 	cp $(REV1_RESULTS)/6_final.v $(REV1)/final/iex_final.v
 	cp $(REV1_RESULTS)/6_final.def $@
+	python3 scripts/eco/frozen_except.py $(REV1)/eco/except.txt $(REV1)/eco/except.toml
+	cmp $(REV1)/eco/except.toml signoff/iex_rev1.except.toml \
+	  || { echo "signoff/iex_rev1.except.toml differs from the cells that this ECO removed"; exit 1; }
 	cat $(REV1)/eco/eco.rpt
 	grep -A3 '^mode' $(REV1)/eco/final_timing.rpt
 
@@ -81,3 +85,44 @@ $(REV1)/final/iex_final.gds: $(STAMP_DIR)/rev1_gds.sha
 rev1-views: $(REV1)/views/complete
 
 $(eval $(call views_rule,$(REV1)/final,$(REV1)/views,rev1_views))
+
+# The project's own checks on the revision 1 layout
+# The same checks as on the release layout, with revision 1's RTL, netlists, layout and views.
+# Its layout netlist takes a name of its own, so that no rule of the release layout remakes it.
+REV1_CHECKS = build/checks/rev1
+REV1_LAYOUT_NETLIST = $(REV1_CHECKS)/netlist/iex_rev1.v
+
+.PHONY: rev1-check-layout rev1-checks rev1-check-views
+
+$(REV1_LAYOUT_NETLIST): $(REV1)/final/iex_final.odb scripts/write_layout_netlist.tcl
+	@mkdir -p $(@D)
+	@LAYOUT_DB=$< NETLIST=$@ $(LAYOUT_TOOL) -exit -no_splash -no_init -threads $(CHECK_THREADS) \
+	  scripts/write_layout_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; rm -f $@; exit 1; }
+
+rev1-check-layout: $(REV1)/final/iex_final.def
+	CHECK_DEF=$(BUILD)/floorplan/iex_floorplan.def $(LAYOUT_CHECK) scripts/check_utilization.tcl
+	CHECK_DEF=$(REV1)/final/iex_final.def $(LAYOUT_CHECK) scripts/check_slvt.tcl
+	CHECK_DEF=$(REV1)/final/iex_final.def $(LAYOUT_CHECK) scripts/check_slices.tcl
+	CHECK_DEF=$(REV1)/final/iex_final.def CHECK_CONFIG=flow/config.mk $(LAYOUT_CHECK) scripts/check_floorplan.tcl
+
+rev1-checks: $(REV1_LAYOUT_NETLIST) $(REV1_SYNTH_NETLIST) $(REV1)/views/complete
+	$(MAKE) --no-print-directory checks CHECKS=$(REV1_CHECKS) \
+	  EQUIV_NETLIST=$(REV1_LAYOUT_NETLIST) EQUIV_RTL_FILES="$(REV1_RTL_FILES)" EQUIV_HINTS=$(REV1)/synth/stages \
+	  SCAN_NETLIST=$(REV1_LAYOUT_NETLIST) \
+	  FOURSTATE_RTL_FILES="$(REV1_RTL_FILES)" FOURSTATE_NETLIST=$(REV1_SYNTH_NETLIST) \
+	  CLOCK_DEF=$(REV1)/final/iex_final.def CLOCK_SPEF_SS=$(REV1)/views/iex_slow.spef \
+	  CLOCK_SPEF_FF=$(REV1)/views/iex_fast.spef
+
+rev1-check-views: $(REV1)/views/complete
+	$(MAKE) --no-print-directory check-views VIEW_DIR=$(REV1)/views VIEW_LAYOUT_DEF=$(REV1)/final/iex_final.def \
+	  VIEW_CHECKS=$(REV1_CHECKS)/views
+
+# Pictures of the revision 1 layout, and of where the ECO's cells went
+.PHONY: rev1-picture
+
+rev1-picture: $(REV1)/final/iex_final.def
+	mkdir -p $(REV1)/pictures
+	PICTURE_DEF=$< PICTURE_PNG=$(REV1)/pictures/iex_final.png PICTURE_RESOLUTION=0.05 \
+	  PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -no_init flow/picture.tcl
+	convert $(REV1)/pictures/iex_final.png -resize 640x640 -colors 64 runs/iex_rev1_final.png
+	python3 scripts/eco/cells_picture.py $< runs/iex_rev1_cells.png --new 'rev1_\d+$$'

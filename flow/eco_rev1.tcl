@@ -476,9 +476,9 @@ foreach inst [$block getInsts] {
   }
 }
 note "cells added $added, removed [llength $removed], resized $resized, moved $moved"
-note "fill displaced [llength $displaced]"
+note "fill displaced [llength $displaced], fill added [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] ${prefix}_FILLER_*]]"
 set channel [open $::env(ECO_EXCEPT) w]
-foreach name [lsort [concat $removed $displaced]] {
+foreach name [lsort $removed] {
   puts $channel $name
 }
 close $channel

@@ -1,4 +1,4 @@
-include = "signoff/iex.limits.toml"
+include = ["signoff/iex.limits.toml", "signoff/iex_rev1.except.toml"]
 name = "iex_rev1"
 design = "eco/design.json"
 patience = 2
@@ -10,6 +10,12 @@ build = "build/iex"
 synth = "$build/rev1/synth/iex_synth.v"
 def = "$build/rev1/final/iex_final.def"
 gds = "$build/rev1/final/iex_final.gds"
+
+# Revision 1 is an ECO on release 1.1's routed layout
+[frozen]
+start = "$build/final/iex_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "revision 1 adds the new cones of the counters and of CONFIG's read data to release 1.1's layout, whose ports, pins, clock tree and placed cells stay as they are"
 
 [[mode]]
 name = "func"

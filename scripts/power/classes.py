@@ -19,6 +19,7 @@ CLASSES = [
     ("ports", "port buffers"),
     ("scan_enable", "scan enable tree"),
     ("gates", "clock gates"),
+    ("cones", "revision 1 cones"),
 ]
 
 
@@ -43,6 +44,8 @@ def classify(instance, cell):
         return "ports"
     if instance.startswith("scan_enable_tree"):
         return "scan_enable"
+    if re.match(r"rev1_\d+$", instance):
+        return "cones"
     return "logic"
 
 
