@@ -243,7 +243,8 @@ CI_SLACK = signoff run signoff/iex.toml -D build=$(BUILD) -j $(SLACK_CORES) --on
 CI_LAYOUT = signoff run signoff/iex.toml -D build=$(BUILD) -j $(LAYOUT_CORES) \
             --only placement,macros,grid,routing --out build/signoff/ci_layout
 
-.PHONY: ci-function ci-function-rev1 ci-flow ci-early ci-final ci-layout ci-checks ci-slack ci-routing
+.PHONY: ci-function ci-function-rev1 ci-flow ci-early ci-final ci-layout ci-checks ci-signoff-slack \
+        ci-signoff-layout
 
 # One step, with its output in its own log
 # Steps side by side would mix their output, so each prints its verdict lines, or on a failure
@@ -289,16 +290,16 @@ ci-final:
 # Checks of the routed layout
 # The project's checks share one step, because each make call hashes the stages' inputs into the
 # same stamp files, and two calls at once would race on them.
-ci-layout: ci-checks ci-slack ci-routing
+ci-layout: ci-checks ci-signoff-slack ci-signoff-layout
 
 ci-checks:
 	$(call ci_step,check_layout,$(MAKE) -j 1 check-layout)
 	$(call ci_step,equivalence,$(MAKE) -j 1 check-equivalence)
 
-ci-slack:
+ci-signoff-slack:
 	$(call ci_step,slack,$(CI_SLACK))
 
-ci-routing:
+ci-signoff-layout:
 	$(call ci_step,layout,$(CI_LAYOUT))
 
 # Sign-off: every stage to GDS and the views of release 1.1 and of revision 1, its ECO, the
