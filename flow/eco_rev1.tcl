@@ -395,6 +395,41 @@ foreach net [$block getNets] {
 }
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 
+# Drivers of wide fanout
+# Each counter's saturation select drives its 48 bits. Repair buffered those nets for slew,
+# which adds cells beyond the new cones, so their drivers first take the strongest size of
+# their cell and threshold voltage.
+set strongest [dict create]
+foreach library [$db getLibs] {
+  foreach master [$library getMasters] {
+    if {![regexp {^(.+?)x\d+(?:p\d+)?f?_ASAP7_75t_(L|R|SL)$} [$master getName] -> base flavor]} {
+      continue
+    }
+    set key $base/$flavor
+    if {![dict exists $strongest $key] || [$master getWidth] > [[dict get $strongest $key] getWidth]} {
+      dict set strongest $key $master
+    }
+  }
+}
+set upsized 0
+foreach inst $new_cells {
+  if {![regexp {^(.+?)x\d+(?:p\d+)?f?_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> base flavor]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set loads [llength [lsearch -all -exact [lmap load [[$iterm getNet] getITerms] {$load getIoType}] INPUT]]
+    set master [dict get $strongest $base/$flavor]
+    if {$loads > 24 && $master ne [$inst getMaster]} {
+      replace_cell [get_cells [$inst getName]] [$master getName]
+      incr upsized
+    }
+  }
+}
+note "drivers of over 24 loads upsized: $upsized"
+
 # The margins cover what the reroute behind the repair takes. Slew at the limit came back over it
 # on the extracted wires of the counters' saturation selects, each of which drives 48 bits.
 global_route -start_incremental

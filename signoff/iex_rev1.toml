@@ -11,6 +11,17 @@ synth = "$build/rev1/synth/iex_synth.v"
 def = "$build/rev1/final/iex_final.def"
 gds = "$build/rev1/final/iex_final.gds"
 
+# Goals of the ECO
+# No cell of release 1.1's layout moves, and the ECO adds no more cells than the new netlist's
+# cones of the changed registers hold, 3,243 as scripts/eco/cone_patch.py counts them.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 3243
+
 # Revision 1 is an ECO on release 1.1's routed layout
 [frozen]
 start = "$build/final/iex_final.def"
