@@ -7,3 +7,8 @@ run_patched_synthesis = $(SYNTHESIS_ENV) SYNTH_RTL="$(1)" SYNTH_NETLIST=$(2) SYN
 # The layout flow's make on a second flow variant, which keeps its own results folder
 REV1_FLOW_MAKE = $(FLOW_MAKE) FLOW_VARIANT=rev1
 REV1_LAYOUT_RUN = $(REV1_FLOW_MAKE) run RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) RUN_SCRIPT=$(CURDIR)/$(1)
+
+# Setup repair and power recovery of the revision 1 ECO
+# The layout tool's setup repair also moves cells along late paths. In the ECO the new cells
+# stay where detailed placement put them.
+ECO_SETUP_ARGS = -skip_cell_moves
