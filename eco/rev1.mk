@@ -13,6 +13,9 @@ REV1_ENDS = u_counters.g_counter[*].value[*]* u_apb.prdata_q[8]*
 # Target density of the new cells' placement, the global placer's default
 ECO_DENSITY = 0.7
 
+# Half perimeter in um of a new net whose driver takes its strongest size before repair
+ECO_WIDE_SPAN = 12
+
 .PHONY: rev1-synth rev1-patch rev1-eco rev1-final rev1-gds
 
 $(eval $(call stamp,rev1_synth,$(REV1_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk tools/eco.mk,NUM_LANES=$(NUM_LANES)))
@@ -52,7 +55,8 @@ $(REV1)/final/iex_final.def: $(STAMP_DIR)/rev1_eco.sha | $(WORKLOAD_VCD)
 	cp $(BUILD)/final/iex_final.sdc $(REV1_RESULTS)/6_start.sdc
 	$(call REV1_LAYOUT_RUN,flow/eco_rev1.tcl) ECO_PATCH=$(CURDIR)/$(REV1)/eco/patch.tcl ECO_PREFIX=rev1 \
 	  REPORT=$(CURDIR)/$(REV1)/eco/eco.rpt ECO_EXCEPT=$(CURDIR)/$(REV1)/eco/except.txt \
-	  ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" ECO_DENSITY=$(ECO_DENSITY)
+	  ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_DENSITY=$(ECO_DENSITY) \
+	  ECO_WIDE_SPAN=$(ECO_WIDE_SPAN)
 	cp $(REV1_RESULTS)/6_1_fill.sdc $(REV1_RESULTS)/6_final.sdc
 	$(REV1_FLOW_MAKE) do-6_report
 	rm -f $(REV1)/eco/final_timing.rpt

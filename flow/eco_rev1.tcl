@@ -395,10 +395,11 @@ foreach net [$block getNets] {
 }
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 
-# Drivers of wide fanout
-# Each counter's saturation select drives its 48 bits. Repair buffered those nets for slew,
-# which adds cells beyond the new cones, so their drivers first take the strongest size of
-# their cell and threshold voltage.
+# Drivers of wide nets
+# Each counter's saturation select drives its 48 bits, and synthesis left nets of 13 to 26
+# loads, and some that span the counter rows, on its smallest cells. Repair buffered such nets
+# for slew, which adds cells beyond the new cones, so their drivers first take the strongest
+# size of their cell and threshold voltage.
 set strongest [dict create]
 foreach library [$db getLibs] {
   foreach master [$library getMasters] {
@@ -420,24 +421,26 @@ foreach inst $new_cells {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
       continue
     }
-    set loads [llength [lsearch -all -exact [lmap load [[$iterm getNet] getITerms] {$load getIoType}] INPUT]]
+    set net [$iterm getNet]
+    set loads [llength [lsearch -all -exact [lmap load [$net getITerms] {$load getIoType}] INPUT]]
+    set span [expr {([[$net getTermBBox] dx] + [[$net getTermBBox] dy]) / 1000.0}]
     set master [dict get $strongest $base/$flavor]
-    if {$loads > 24 && $master ne [$inst getMaster]} {
+    if {($loads > 12 || $span > $::env(ECO_WIDE_SPAN)) && $master ne [$inst getMaster]} {
       replace_cell [get_cells [$inst getName]] [$master getName]
       incr upsized
     }
   }
 }
-note "drivers of over 24 loads upsized: $upsized"
+note "drivers of over 12 loads or wide nets upsized: $upsized"
 
-# The margins cover what the reroute behind the repair takes. Slew at the limit came back over it
-# on the extracted wires of the counters' saturation selects, each of which drives 48 bits.
+# The setup margin covers what the reroute behind the repair takes. Start cells are held during
+# repair too, which otherwise moved six of them along late paths.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10
-repair_timing -recover_power 100 -setup_margin 15
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(ECO_HOLD_ARGS)
 hold_start_cells
+repair_design
+repair_timing -setup -setup_margin 10 {*}$::env(ECO_SETUP_ARGS)
+repair_timing -recover_power 100 -setup_margin 15 {*}$::env(ECO_SETUP_ARGS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(ECO_HOLD_ARGS)
 detailed_placement
 release_start_cells
 check_placement
@@ -465,12 +468,14 @@ foreach inst [$block getInsts] {
 set displaced {}
 dict for {name record} $start_fill {
   lassign $record master_name x y orient
-  set master [$db findMaster $master_name]
-  set right [expr {$x + [$master getWidth]}]
+  set fill [odb::dbInst_create $block [$db findMaster $master_name] $name]
+  $fill setOrient $orient
+  $fill setLocation $x $y
+  set box [$fill getBBox]
   set overlap 0
-  if {[dict exists $covers $y]} {
-    foreach span [dict get $covers $y] {
-      if {[lindex $span 0] < $right && [lindex $span 1] > $x} {
+  if {[dict exists $covers [$box yMin]]} {
+    foreach span [dict get $covers [$box yMin]] {
+      if {[lindex $span 0] < [$box xMax] && [lindex $span 1] > [$box xMin]} {
         set overlap 1
         break
       }
@@ -478,16 +483,52 @@ dict for {name record} $start_fill {
   }
   if {$overlap} {
     lappend displaced $name
+    odb::dbInst_destroy $fill
     continue
   }
-  set fill [odb::dbInst_create $block $master $name]
-  $fill setOrient $orient
-  $fill setLocation $x $y
   $fill setPlacementStatus [lindex $record end]
 }
 filler_placement -prefix ${prefix}_FILLER_ $::env(FILL_CELLS)
+
+# Fill that overlaps a cell after all
+# Every row is scanned, and fill that overlaps another cell leaves. Start cells that repair had
+# moved once took back four fill cells that the check above had kept.
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ni {CORE CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set cleared 0
+dict for {row cells} $rows {
+  set previous {}
+  foreach cell [lsort -integer -index 0 $cells] {
+    if {$previous ne "" && [lindex $cell 0] < [lindex $previous 1]} {
+      set pair [list [lindex $previous 2] [lindex $cell 2]]
+      set fill [lsearch -inline -glob [lmap inst $pair {expr {[is_fill $inst] ? $inst : ""}}] ?*]
+      if {$fill ne ""} {
+        note "fill [$fill getName] overlapped [join [lmap inst $pair {$inst getName}] { and }]"
+        if {[dict exists $start_fill [$fill getName]]} {
+          lappend displaced [$fill getName]
+        }
+        odb::dbInst_destroy $fill
+        incr cleared
+        if {$fill eq [lindex $previous 2]} {
+          set previous $cell
+        }
+        continue
+      }
+    }
+    if {$previous eq "" || [lindex $cell 1] > [lindex $previous 1]} {
+      set previous $cell
+    }
+  }
+}
+note "fill cells over other cells removed: $cleared"
 global_connect
-check_placement
+check_placement -verbose
 
 # Record of the change
 set added 0
