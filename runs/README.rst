@@ -6,8 +6,9 @@ functional mode, in ps, from the layout tool's estimate at the stage reached unl
 says sign-off. A commit with an asterisk is the nearest one; the run was made on the working tree
 just before it. Area is the standard-cell area without taps and fill. A record of each run
 with its cause and outcome is in the file named in the first column. ``signoff.csv`` is written by the sign-off
-command (``signoff run signoff/iex.toml --record``) with the main figures of the last whole run, which later runs
-are held to. ``hold.rst`` says where the hold buffers of the third routed run sit and why.
+command (``signoff run signoff/iex.toml --record``, and ``signoff/iex_rev1.toml`` for revision 1) with the main
+figures of the last whole run, which later runs are held to. The ``eco.rst`` rows are runs of the revision 1 ECO on
+release 1.1's layout, with the flow's extraction unless the stage is sign-off. ``hold.rst`` says where the hold buffers of the third routed run sit and why.
 
 The column Short counts the gcell edges that global routing left with more wires than real tracks, which detailed
 routing cannot finish. Global routing also reports tracks over the capacity that the 25% layer adjustment leaves,
@@ -47,4 +48,10 @@ Run                       Commit      Stage        WNS     TNS    Hold    Short 
 ``release.rst`` 1.1 1st   d2b10c3     stopped      +11.7   0      +5.8    0         n/a    12,614
 ``release.rst`` 1.1 2nd   a56efc9     stopped      n/a     n/a    n/a     0         n/a    n/a
 ``release.rst`` 1.1 3rd   6309cc8     sign-off     +7.4    0      +7.7    0         0      12,650
+``eco.rst`` seeds         14956f1*    stopped      n/a     n/a    n/a     2,657     611k   n/a
+``eco.rst`` placer        14956f1*    stopped      n/a     n/a    n/a     0         44k    n/a
+``eco.rst`` near nets     14956f1*    routing      n/a     n/a    n/a     0         21,524 n/a
+``eco.rst`` spread        14956f1*    ECO          -7.9    n/a    +8.0    0         0      n/a
+``eco.rst`` margins       f416b25     sign-off     +9.0    0      +7.6    0         0      12,690
+``eco.rst`` upsized       b031fae*    ECO          -3.5    -32.9  +8.1    0         0      n/a
 ========================  ==========  ===========  ======  =====  ======  ========  =====  ==========

@@ -47,6 +47,12 @@ and of every signal net with a pin within 5 um of a new cell, are removed, and i
 routing route them again. Repair then works on the new cells alone, with start cells and start nets left as they
 are. Start fill comes back under its own name wherever no new cell took its sites, and new fill closes the gaps.
 
+The new cells went to the counter rows at the south-east, where the old cones were, and the few cells of
+CONFIG's read data to the APB block at the south-west (red, drawn by ``make rev1-picture``):
+
+.. image:: iex_rev1_cells.png
+   :alt: Die outline with the payload macros at the north-east and the new cells in red along the south edge
+
 What failed first
 -----------------
 
