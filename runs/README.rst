@@ -50,7 +50,7 @@ Run                       Commit      Stage        WNS     TNS    Hold    Short 
 ``release.rst`` 1.1 3rd   6309cc8     sign-off     +7.4    0      +7.7    0         0      12,650
 ``eco.rst`` seeds         14956f1*    stopped      n/a     n/a    n/a     2,657     611k   n/a
 ``eco.rst`` placer        14956f1*    stopped      n/a     n/a    n/a     0         44k    n/a
-``eco.rst`` near nets     14956f1*    routing      n/a     n/a    n/a     0         21,524 n/a
+``eco.rst`` near nets     14956f1*    routing      n/a     n/a    n/a     0         21.5k  n/a
 ``eco.rst`` spread        14956f1*    ECO          -7.9    n/a    +8.0    0         0      n/a
 ``eco.rst`` margins       f416b25     sign-off     +9.0    0      +7.6    0         0      12,690
 ``eco.rst`` upsized       b031fae*    ECO          -3.5    -32.9  +8.1    0         0      n/a
