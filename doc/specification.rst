@@ -636,12 +636,21 @@ counter counts again from 0.
 
 The function sign-off of revision 1, ``signoff run signoff/iex_rev1.toml --only lock,design,bench,coverage,mutants``
 at four threads, passed in 303 s of wall time. The twelve runs end with ``BENCH PASS`` and take 2.3 s of simulation
-together. Lines and branches are covered at 100%, with one written exclusion in ``signoff/iex_rev1.toml`` for the
-arm of the ARM state that waits for the previous acknowledge, which the specified clocks never reach. The bench
+together. Lines are covered at 100% and branches at 119 of 120, the one left being the arm of the ARM state that
+waits for the previous acknowledge, which the specified clocks never reach. The bench
 caught 30 of 30 mutants and 19 of 20 in control logic. The survivor (95 in this draw) is the inverted state match
 of the read register's upper bits described under Verification. The bench of revision 0 still passes on release
 1.1's sources. Gate simulation, equivalence, timing and the layout checks of revision 1 need its ECO netlist and
 layout, and were not part of this run.
+
+The layout of revision 1 is release 1.1's with an ECO (``flow/eco_rev1.tcl``, recorded in the run records). The
+patched RTL is synthesized with release 1.1's script and settings, and the fan-in cones of the registers that the
+patch assigns, the 816 counter bits and the read data bit of CONFIG[8], are taken from that netlist, 3,243 cells. The
+ECO adds them to the routed database, removes the 2,880 gates of the old cones that are left without loads, places
+the new cells near their registers around start cells that stay put, repairs them, routes what changed and fills.
+``signoff/iex_rev1.toml`` freezes the ports, pins, pin order, outline, clock tree and placement of release 1.1's
+layout, except the removed cells, and its goals allow no moved start cell and no more added cells than the cones
+hold.
 
 
 Status
