@@ -7,11 +7,52 @@ processor places it 96 times. The block is closed flat, as one level, in ASAP7 a
 and how the block is built is in the Chinle-IEX specification. These notes give what the core needs to place, supply,
 clock, time and test the block, and say how we checked each hand-off view.
 
-The figures come from the layout of release 1.1. The release run is ``make signoff`` on a clean checkout of the
-release commit, 6309cc8. Its whole sign-off run ended with SIGNOFF PASS, and the project's own checks after it passed, the
-read-back of the views (``make check-views``) among them. The read-back figures below are the release run's. The read-back's bad inputs (``make check-views-cases``) and the slice
-script (``make check-views-slices``) were run on release 1.0's build (commit 9c28270) and not again on release 1.1's,
-whose outline, pins and supply shapes equal release 1.0's. Every figure names its run, and the read-back is repeated on every new layout.
+Release 1.2 is revision 1 of the block. Its layout is release 1.1's with an ECO (``runs/eco.rst``), which adds
+3,243 cells for the new logic of the counters and CONFIG and removes the 2,880 cells that this logic replaces. It
+keeps release 1.1's pins, outline and clock tree, and moves none of release 1.1's other cells. The hand-off views of
+release 1.2 are written from this revision 1 layout.
+
+The figures of revision 1 below come from the views and checks of the revision 1 layout built from commit b031fae in
+the working build, which we call the b031fae build (``make rev1-views``, ``make rev1-check-views`` and the checks
+of ``runs/eco.rst``). The sign-off figures of revision 1 are those of the release 1.2 run, ``make signoff`` on a
+clean checkout of the release commit, b031fae, which also reads the views back again. Figures named for
+release 1.1 come from its release run, ``make signoff`` on a clean checkout of 6309cc8. That run ended with SIGNOFF
+PASS, and the project's own checks after it passed, the read-back of the views (``make check-views``) among them.
+The sections that the ECO left as they were keep release 1.1's figures. The read-back's bad inputs
+(``make check-views-cases``) and the slice script (``make check-views-slices``) were run on release 1.0's build
+(commit 9c28270), and neither in release 1.1's release run nor on the revision 1 views, whose outline, pins and
+supply shapes equal release 1.0's. Every figure names its run, and the read-back is repeated on every new layout.
+
+
+Revision 1
+----------
+
+Revision 1 changes two things that software sees through the APB registers. Each of the 17 event counters stops at
+2^48-1 instead of wrapping to a small count, so a count of 2^48-1 means that the counter has reached its limit. The
+interface document gives the next value for every counter and increment (Chinle-IEX interface, Counters at their
+limit). CONFIG[11:8] reads the revision, which is 1 (revision 0 reads 0 there), so CONFIG reads 0x105 where
+revision 0 reads 0x005.
+
+Nothing changes at the block's boundary. The ECO kept release 1.1's pins, outline, clock tree and placement, so the
+pins, outline, supplies, clocks, port budgets and scan chains below are release 1.1's. In the b031fae build the
+revision 1 abstract equals release 1.1's in its outline of 186.246 by 125.82 um, in all 1,109 pins (the 1,107
+signal ports and the two supplies) and in the 34 supply shapes (``scripts/views/compare_lef.py`` on
+``build/iex/views/iex.lef`` and ``build/iex/rev1/views/iex.lef``).
+
+Timing and power of each revision, from the sign-off of its release run. The slacks are the functional mode's, and
+the power is the testbench's workload run at TT, an estimate (Power below):
+
+===================================  ================  ======================
+Figure                               Revision 0,       Revision 1,
+                                     release 1.1 run   release 1.2 run
+===================================  ================  ======================
+worst setup slack at SS, ps          +7.4              +12.3
+worst hold slack at SS, ps           +27.1             +27.2
+worst setup slack at FF, ps          +201.1            +200.7
+worst hold slack at FF, ps           +7.7              +7.7
+standard-cell power, mW              25.15             25.12
+total power, mW                      92.98             92.94
+===================================  ================  ======================
 
 
 Outline
@@ -88,25 +129,27 @@ the east result flops. The core's clock spine must reach that pin, and the tree 
 from there to every register. ``pclk`` enters 11.1 um from the same corner, and the block does not balance it
 against ``clk``.
 
-Insertion delay from the ``clk`` pin to the registers, in ps:
+Insertion delay from the ``clk`` pin to the registers, in ps, of the revision 1 layout (the b031fae build). The ECO
+left the clock tree as it was, and the figures moved by up to 4 ps from release 1.1's (316.8 ps of insertion at SS
+and 193.4 ps at FF in the release 1.1 run, timed then with the flow's parasitics):
 
 ===================================================  =====  =====  ============================================
 Figure                                               SS     FF     Run
 ===================================================  =====  =====  ============================================
-Liberty model, least clock tree path                 250.0  151.6  release 1.1 views, rising edge, least
-                                                                   input slew
-Liberty model, greatest clock tree path              294.2  180.5  same
-mean arrival at the registers                        284.2  169.9  own clock check of the release 1.1 run,
-                                                                   with the views' parasitics
-latest arrival (insertion)                           316.8  193.4  same
-skew                                                 33.5   23.7   same
+Liberty model, least clock tree path                 254.0  154.6  revision 1 views of the b031fae build,
+                                                                   rising edge, least input slew
+Liberty model, greatest clock tree path              298.0  184.0  same
+mean arrival at the registers                        287.9  173.2  own clock check of the b031fae build, with
+                                                                   the views' parasitics
+latest arrival (insertion)                           320.8  197.1  same
+skew                                                 33.7   24.3   same
 ===================================================  =====  =====  ============================================
 
 The port budgets count from the mean arrival at the registers, not from the pin. A top register that talks to the
 block should therefore see its clock edge when the block's registers see theirs on average, which is the time the
 edge reaches the ``clk`` pin plus the block's mean insertion. The top's spine balances the ``clk`` pin as a sink with
-that insertion, 284.2 ps at SS and 169.9 ps at FF. The Liberty models hold the same latency inside their arcs.
-For ``pclk`` the same check gives a mean of 134.7 ps at SS and 75.9 ps at FF, with at most 144.6 and 81.6 ps.
+that insertion, 287.9 ps at SS and 173.2 ps at FF. The Liberty models hold the same latency inside their arcs.
+For ``pclk`` the same check gives a mean of 146.3 ps at SS and 81.8 ps at FF, with at most 156.7 and 88.1 ps.
 
 
 Port budgets
@@ -184,23 +227,27 @@ inverting. The scan shift simulation of the release run shifted through all 17 c
 Power
 -----
 
-The workload run of the testbench (``+test=workload``) draws 92.98 mW at TT in the functional mode, in the release
-1.1 run. The ten payload macros count 6.8 mW each (67.83 mW together), the 4.8 mW of their typical Liberty and the
-2.0 mW that the specification's limits add, so the total is an estimate. The standard cells draw 25.15 mW of it,
-against the specification's goal of at most 25.3 mW.
+The workload run of the testbench (``+test=workload``) draws 92.94 mW at TT in the functional mode
+in revision 1, in the release 1.2 run. The ten payload macros count 6.8 mW each (67.83 mW together), the 4.8 mW of
+their typical Liberty and the 2.0 mW that the specification's limits add, so the total is an estimate. The standard
+cells draw 25.12 mW of it, against the specification's goal of at most 25.3 mW. Revision 0 drew
+92.98 mW in the release 1.1 run, 25.15 mW of it in the standard cells. No count of the workload comes near 2^48, so
+the workload runs the same in both revisions.
 
 The specification gives the block 3% of static IR drop per rail, measured with ideal supplies at its M9 pins. The
 top's grid drops further before those pins, and that drop adds to the block's, so the core budgets for the sum.
 
-=====================================  ==========  ==========  =================================================
-Figure                                 VDD         VSS         Run
-=====================================  ==========  ==========  =================================================
-static IR drop of the block            1.08%,      1.32%,      the release 1.1 run, with ideal supplies at the
-                                       7.6 mV      9.3 mV      17 M9 pin shapes of each rail
-=====================================  ==========  ==========  =================================================
+Static IR drop of the block with ideal supplies at the 17 M9 pin shapes of each rail, from each release run:
 
-Both rails are within the limit. The worst point on VDD lies at the payload macro ``u_ram_low`` of lane 0 and the
-worst on VSS at the same macro of lane 1.
+=====  ============================  ============================
+Rail   Revision 0, release 1.1 run   Revision 1, release 1.2 run
+=====  ============================  ============================
+VDD    1.08%, 7.6 mV                 1.08%, 7.6 mV
+VSS    1.32%, 9.3 mV                 1.32%, 9.2 mV
+=====  ============================  ============================
+
+In revision 0 both rails were within the limit, with the worst point on VDD at the payload macro ``u_ram_low`` of
+lane 0 and the worst on VSS at the same macro of lane 1.
 
 
 Payload macros
@@ -294,76 +341,81 @@ the functional mode holds it low.
 Read-back results
 ~~~~~~~~~~~~~~~~~
 
-In the release 1.1 run, ``make check-views`` passed every check. The abstract's size is the die's, all 1,107 ports
-are pins on their edges (440 north, 142 west, 405 east, 120 south), ``clk`` is 2.65 um from the corner, each rail has
-17 M9 shapes and M1 to M9 are obstructed. The GDS has the one top cell ``iex`` with the die's extent and no empty
-cell but ``fakeregfile_32x46``. The netlist has 126 drivers without parasitics, all on outputs that drive nothing.
-Each Liberty model has setup and hold arcs at 646 inputs and clock-to-output arcs at all 456 outputs. The abstract
-equals release 1.0's in outline, pins and supply shapes (``scripts/views/compare_lef.py``).
+The views of release 1.2 are those of the revision 1 layout, which ``make rev1-views`` writes under
+``build/iex/rev1/views`` in the same way. In the b031fae build, ``make rev1-check-views`` read them back and passed
+every check. The abstract's size is the die's, all 1,107 ports are pins on their edges (440 north, 142 west, 405
+east, 120 south), ``clk`` is 2.65 um from the corner, each rail has 17 M9 shapes and M1 to M9 are obstructed. The
+GDS has the one top cell ``iex`` with the die's extent and no empty cell but ``fakeregfile_32x46``. The netlist
+has 126 drivers without parasitics, all on outputs that drive nothing. Each Liberty model has setup and hold arcs
+at 646 inputs and clock-to-output arcs at all 456 outputs. The abstract equals release 1.1's in outline, pins and
+supply shapes (Revision 1 above).
 
-Worst slack of the netlist with its parasitics and each mode's constraints at their own corner, in ps, beside the
-release 1.1 run's slack check. The release 1.1 views carried the flow's parasitics. The views of their own
-extraction were made from the same layout, rebuilt from d19e420, whose sign-off slacks equal the release run's:
+Worst slack of the netlist with its parasitics and each mode's constraints at their own corner, in ps, in the
+b031fae build's read-back, beside the release 1.2 run's slack check of revision 1:
 
-=====  ======  =====  ============  ==========  ===========  ===============================================
-Mode   Corner  Check  Release 1.1   Own         Release run  Worst endpoint with own extraction
-                      views         extraction
-=====  ======  =====  ============  ==========  ===========  ===============================================
-func   SS      setup  +0.8          +7.4        +7.4         ``u_counters.g_counter[12].value[47]``
-func   SS      hold   +16.6         +18.9       +27.1        ``u_apb.pwdata_q[24]``
-func   FF      setup  +200.0        +202.3      +201.1       ``scan_out[10]``
-func   FF      hold   +1.7          +0.5        +7.7         ``u_load.g_port[0].tag_q[4]``
-shift  SS      setup  +1,920.6      +1,922.3    +1,915.7     ``u_load.g_port[0].u_gate.u_icg/ENA``
-shift  SS      hold   +16.6         +18.9       +27.1        ``u_apb.pwdata_q[24]``
-shift  FF      setup  +2,070.5      +2,071.0    +2,068.2     ``u_load.g_port[0].u_gate.u_icg/ENA``
-shift  FF      hold   +1.7          +0.5        +7.7         ``u_load.g_port[0].tag_q[4]``
-=====  ======  =====  ============  ==========  ===========  ===============================================
+=====  ======  =====  =========  =========================================  ======================
+Mode   Corner  Check  Read-back  Worst endpoint of the read-back            Release 1.2 run
+=====  ======  =====  =========  =========================================  ======================
+func   SS      setup  +12.3      ``g_lane[4].u_lane.ex2_result[0]``         +12.3
+func   SS      hold   +20.4      ``u_apb.pwdata_q[24]``                     +27.2
+func   FF      setup  +200.8     ``scan_out[10]``                           +200.7
+func   FF      hold   +0.5       ``u_load.g_port[0].tag_q[4]``              +7.7
+shift  SS      setup  +1,926.0   ``u_load.g_port[0].u_gate.u_icg/ENA``      +1,919.7
+shift  SS      hold   +20.4      ``u_apb.pwdata_q[24]``                     +27.2
+shift  FF      setup  +2,072.8   ``u_load.g_port[0].u_gate.u_icg/ENA``      +2,069.8
+shift  FF      hold   +0.5       ``u_load.g_port[0].tag_q[4]``              +7.7
+=====  ======  =====  =========  =========================================  ======================
 
-With the flow's parasitics the register setup at SS read 6.6 ps lower than sign-off's, and the SS model's minimum
-period at ``clk`` was 852.4 ps, over the period. With their own extraction the views read sign-off's register setup
-at SS, and the models' minimum periods at ``clk`` are 845.9 ps at SS and 528.8 ps at FF. The SS figure is 2.3 ps
-above the 843.6 ps that sign-off's slack gives, because the router's timer, which writes the model, reads the path
-into ``g_lane[4].u_lane.ex2_result[0]`` at +5.1 ps, where OpenSTA meets every register path with 7.4 ps or more on
-the same parasitics. The worst holds of the
-read-back are on input paths into their first registers, lower than the release run's for two reasons. The hand-off constraints have no driving
-cells, so an input reaches its first register sooner than behind the BUFx2 that the sign-off constraints put at
-every input. And the budgets count from one reference register per clock, the one nearest the mean at that corner,
-while the first registers of ``apb_pwdata`` and ``load_tag`` take their clock later than that register. The top
-times these ports with its own drivers and against its own clock, so it reads neither figure.
+Setup at SS reads +12.3 ps. Release 1.1's views of the same extraction, read back in the working build, gave +7.4 ps
+on a path into ``u_counters.g_counter[12].value[47]``, whose input the ECO moved onto its new cone. The models'
+minimum periods at ``clk`` are 844.7 ps at SS and 522.1 ps at FF, against the period of 851 ps, and at ``pclk``
+1,095.3 and 546.3 ps against 4 ns. The SS figure is 6.0 ps above the 838.7 ps that the read-back's worst setup gives.
+The model is written by the router's timer, which on the same parasitics puts the worst register path at +6.3 ps,
+where OpenSTA meets every register path with 12.3 ps or more. In release 1.1 the two differed by 2.3 ps.
+
+The worst holds of the read-back are on input paths into their first registers. In release 1.1 the read-back's worst
+holds were lower than sign-off's (+18.9 and +0.5 ps at SS and FF in the read-back of the same extraction, +27.1 and
++7.7 ps in the release run), for two reasons that hold for revision 1 too. The hand-off constraints have no driving
+cells, so an input reaches its first register sooner than behind the BUFx2 that the sign-off constraints put at every
+input. And the budgets count from one reference register per clock, the one nearest the mean at that corner, while
+the first registers of ``apb_pwdata`` and ``load_tag`` take their clock later than that register. The top times these
+ports with its own drivers and against its own clock, so it reads neither figure.
 
 The named ports, timed alone from or to their clock's edge at the block's pin, in the model and in the netlist with
-its parasitics, in ps, in the read-back of the release 1.1 views. The model takes the 5% cell-delay derate that the
-top applies to every cell. Its clock-to-output arcs carry no derate of their own, while its setup and hold arcs
-already hold the block's, so a top that times the model without its 5% reads every clock-to-output 5% short.
+its parasitics, in ps, in the b031fae build's read-back of the revision 1 views. The model takes the 5% cell-delay
+derate that the top applies to every cell. Its clock-to-output arcs carry no derate of their own, while its setup
+and hold arcs already hold the block's, so a top that times the model without its 5% reads every clock-to-output 5%
+short.
 
 =======================  ===================  ========  ========  ========  ========
 Port                     Figure               SS model  SS block  FF model  FF block
 =======================  ===================  ========  ========  ========  ========
-``issue_valid[0]``       setup                -47.0     -47.0     -56.6     -56.6
-``issue_valid[0]``       hold                 164.6     164.7     112.7     112.7
-``issue_src1_sel[19]``   setup                -102.6    -102.6    -81.3     -81.3
-``issue_src1_sel[19]``   hold                 187.6     187.6     128.5     128.5
-``dispatch_imm[31]``     setup                -65.6     -65.6     -67.9     -67.9
-``dispatch_imm[31]``     hold                 167.4     167.4     120.3     120.2
-``load_data[0]``         setup                -100.5    -100.4    -83.6     -83.5
-``load_data[0]``         hold                 191.2     191.1     128.4     128.3
-``load_data[127]``       setup                -59.9     -59.8     -67.7     -67.7
-``load_data[127]``       hold                 160.0     160.0     114.0     113.9
-``result_data[0]``       clock to output max  505.3     505.2     275.4     275.3
-``result_data[0]``       clock to output min  426.5     426.7     239.0     239.1
-``result_data[319]``     clock to output max  495.1     495.1     268.4     268.4
-``result_data[319]``     clock to output min  414.9     414.9     231.8     232.0
-``result_valid[4]``      clock to output max  462.9     462.9     255.5     255.5
-``result_valid[4]``      clock to output min  394.7     394.7     222.9     223.0
-``apb_pwdata[0]``        setup                14.5      14.5      -5.1      -5.1
-``apb_pwdata[0]``        hold                 38.7      38.8      36.2      36.3
-``apb_prdata[31]``       clock to output max  376.2     376.3     192.0     191.9
-``apb_prdata[31]``       clock to output min  306.2     306.2     165.5     165.5
+``issue_valid[0]``       setup                -53.9     -53.9     -61.3     -61.3
+``issue_valid[0]``       hold                 170.7     170.7     117.6     117.6
+``issue_src1_sel[19]``   setup                -107.6    -107.6    -85.0     -85.0
+``issue_src1_sel[19]``   hold                 192.5     192.5     132.4     132.4
+``dispatch_imm[31]``     setup                -75.6     -75.5     -73.4     -73.4
+``dispatch_imm[31]``     hold                 175.4     175.3     125.3     125.2
+``load_data[0]``         setup                -104.3    -104.2    -86.9     -86.9
+``load_data[0]``         hold                 195.7     195.6     132.1     132.0
+``load_data[127]``       setup                -65.1     -65.1     -71.6     -71.6
+``load_data[127]``       hold                 166.1     166.1     118.3     118.2
+``result_data[0]``       clock to output max  511.7     511.7     280.4     280.4
+``result_data[0]``       clock to output min  432.7     433.0     243.4     243.6
+``result_data[319]``     clock to output max  498.7     498.6     272.0     272.0
+``result_data[319]``     clock to output min  418.3     418.4     235.0     235.2
+``result_valid[4]``      clock to output max  466.3     466.3     259.0     259.0
+``result_valid[4]``      clock to output min  398.0     398.1     226.1     226.1
+``apb_pwdata[0]``        setup                8.7       8.7       -9.6      -9.6
+``apb_pwdata[0]``        hold                 44.8      44.9      41.0      41.0
+``apb_prdata[31]``       clock to output max  370.1     370.4     193.0     193.0
+``apb_prdata[31]``       clock to output min  302.7     302.8     166.7     166.8
 =======================  ===================  ========  ========  ========  ========
 
-Every figure agrees within 0.2 ps, against the check's limit of 5 ps. The arcs count from the clock pin, and the
-negative setup and long hold of the inputs are the clock's insertion inside the block, which the port budgets take
-up by counting from the mean arrival.
+Every figure agrees within 0.3 ps, against the check's limit of 5 ps. Against release 1.1's views of the same
+extraction, read back in the working build, no figure of the table moved by more than 3.0 ps. The arcs count from the
+clock pin, and the negative setup and long hold of the inputs are the clock's insertion inside the block, which the
+port budgets take up by counting from the mean arrival.
 
 Shift mode needs one step that the top must repeat. The kit's clock gate has an arc without a condition for the rising
 clock and arcs with conditions on its SE and ENA pins for the falling one. With ``scan_en`` held at 1, OpenSTA keeps
@@ -378,16 +430,20 @@ What was not checked
 * No top was built with the views. The abstract and the GDS were read in R0 only, and whether a top's router reaches
   the M9 pins inside the M9 obstruction, and a merged top's DRC and LVS, were not tried.
 * The Liberty models hold the functional mode only, so scan shift at the top can be timed only with the netlist, its
-  parasitics and the shift constraints of each corner. They carry no power data, and their ``area`` (13,473.7 um2)
-  is a sum of cell areas, not the outline's.
+  parasitics and the shift constraints of each corner. They carry no power data, and their ``area`` (13,515.2 um2 in
+  revision 1) is a sum of cell areas, not the outline's.
 * Of the model's arcs only the ten named ports were compared in value, at SS and FF. The other ports were checked
   for the presence of their arcs. The minimum period was compared with the clock's period only, and the pulse width
   arcs were not compared. The minimum period is the period less the worst register-to-register setup slack of the
   views' parasitics, so it already holds the 25 ps setup uncertainty.
 * The reset pins carry no input delay, so OpenSTA does not time the one-period bound from ``rst_n`` and ``presetn``
   to their synchronizers' first stages in either mode, and the read-back lets those three endpoints pass untimed.
-* The views' extraction was compared with sign-off's on the release 1.1 layout only, where both gave 206.48 pF of
-  wire capacitance. The SS and FF files are equal because the kit's rules hold one model.
-* The read-back did not simulate the netlist or prove it equal to anything. The release run simulated the final
-  netlist and proved it equal to the synthesized netlist, with ``scan_en`` at 0 only.
+* The views' extraction was compared with sign-off's on release 1.1's layout only, where both gave 206.48 pF of
+  wire capacitance. Revision 1's views use the same extraction, and we did not compare it with sign-off's on the
+  revision 1 layout. The SS and FF files are equal but for their date, because the kit's rules hold one model.
+* The read-back figures are the b031fae build's. The release 1.2 run reads its own views back, and we did not
+  compare its layout with the b031fae build's.
+* The read-back did not simulate the netlist or prove it equal to anything. In the b031fae build the revision 1
+  netlist was proved equal to the patched RTL, with ``scan_en`` at 0 only, and its 17 chains were traced and
+  shifted (``make rev1-checks``).
 * Every path through a payload macro rests on its typical-only view, so those slacks and arcs are estimates.

@@ -5,7 +5,101 @@ Release sign-off runs
 The release run is ``make signoff`` on a clean checkout of the release commit, with an empty ``build/``. It
 synthesizes the RTL, runs every stage to the GDS and the hand-off views at four threads, runs the whole sign-off
 with ``--record``, and then the project's own checks: the layout checks, equivalence, scan shift, four-state reset,
-the clock tree and the read-back of the views. Release 1.1 took three such runs and release 1.0 five.
+the clock tree and the read-back of the views. From release 1.2 on it does the same for revision 1 behind its ECO.
+Release 1.1 took three such runs and release 1.0 five.
+
+Release 1.2
+===========
+
+Release 1.2 is revision 1, an ECO on release 1.1's layout (``eco.rst``). Its release run signs off two names: ``iex``,
+release 1.1 rebuilt from the same sources, and ``iex_rev1``, the revision 1 layout that the ECO makes from it.
+
+Run of commit b031fae
+---------------------
+
+``make signoff`` started on a clean checkout of b031fae with an empty ``build/`` at four threads. It synthesized the
+RTL, built the layout to the GDS and the views, patched and synthesized revision 1, made the ECO and revision 1's
+GDS and views, and began the ``iex`` sign-off run. The final DEF of release 1.1's layout has sha256
+``198aff52...7a67153``, release 1.1's byte for byte. The revision 1 DEF (sha256 ``d275f283...``) equals that of the
+trial build in ``eco.rst``. The ``iex`` run was slower than release 1.1's, so that the rest of ``make signoff`` would
+not have ended within the session. Beside the ``iex`` run we therefore started the ``iex_rev1`` run, the command that
+``make signoff`` runs next, with ``--record``, on the same build, stopped ``make`` without stopping the ``iex`` run,
+and ran the remaining targets of ``make signoff`` in one call on that build: ``make check-layout checks check-views
+rev1-check-layout rev1-checks rev1-check-views``. Nothing was rebuilt by that call.
+
+The ``iex`` run ended with::
+
+    SIGNOFF PASS iex: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and the ``iex_rev1`` run with::
+
+    SIGNOFF PASS iex_rev1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` was written by both runs' ``--record`` and holds both names. The project's checks of that call
+ended with ``exit 0 after 40 minutes``.
+
+Worst slack of revision 1 in each mode and corner, from the ``iex_rev1`` run's ``slack`` check, beside release 1.1's::
+
+    =====  ======  ==================  ==================
+    Mode   Corner  Setup (ps)          Hold (ps)
+                   1.1      rev 1      1.1      rev 1
+    =====  ======  ==================  ==================
+    func   SS          +7.4     +12.3     +27.1     +27.2
+    func   TT        +141.9    +140.8     +16.4     +16.4
+    func   FF        +201.1    +200.7      +7.7      +7.7
+    shift  SS      +1,915.7  +1,919.7     +27.1     +27.2
+    shift  TT      +2,013.7  +2,016.0     +16.4     +16.4
+    shift  FF      +2,068.2  +2,069.8      +7.7      +7.7
+    =====  ======  ==================  ==================
+
+The worst setup of revision 1 at SS runs g_lane[4].u_lane.ex1_carry[2]/QN to g_lane[4].u_lane.ex2_result[0]/D, and the worst hold at FF u_regfile.g_entry[55].value[22]/QN to u_regfile.g_entry[56].value[22]/SI.
+
+Standard-cell power of the workload at TT by class (``scripts/power/classes.py`` on each run's
+``power/instances.tsv``), in mW:
+
+==========================  =========  =========  ========  ========
+Class                       Cells 1.1  Cells r1   mW 1.1    mW r1
+==========================  =========  =========  ========  ========
+registers                   9,402      9,402      7.739     7.737   
+logic from synthesis        60,991     58,208     6.725     6.675   
+setup-repair buffers        10,582     10,485     5.137     5.123   
+slew-repair buffers         49         49         0.027     0.027   
+clock tree buffers          918        918        4.028     4.031   
+hold buffers                4,010      4,010      0.896     0.896   
+port buffers                1,104      1,104      0.431     0.431   
+scan enable tree            555        555        0.002     0.002   
+clock gates                 142        142        0.168     0.168   
+revision 1 cones            0          3,243      0.000     0.035   
+standard cells              87,753     88,116     25.153    25.123  
+==========================  =========  =========  ========  ========
+
+The project's checks of that call, on the revision 1 layout (those on release 1.1's layout gave release 1.1's
+figures):
+
+==============================  ===================================================================================
+Project check                   Result on revision 1
+==============================  ===================================================================================
+utilization                     56.21% of the core at the floorplan, which the ECO leaves as it is
+SLVT share                      1.51% (1,331 of 88,116 cells), against 35%
+slice bands                     6,464 datapath flops in 64 bands of five rows, no bit absent
+floorplan and scan              chains of 576 and 577 flops and one of 175, ``scan_en`` to 9,544 enables under 556
+                                buffers in six levels
+equivalence                     the final netlist equal to the patched RTL, with ``scan_en`` at 0
+scan shift                      17 chains traced and shifted, 577 bits checked at each ``scan_out``
+four-state reset                no unknown control output after each reset, patched RTL and its netlist
+clock, ``func`` and ``shift``   ``clk`` insertion 320.8 ps at SS and 197.1 ps at FF, skew 33.7 and 24.3 ps, port
+                                registers within 21.3 and 11.7 ps of the mean, ``pclk`` 156.7 and 88.1 ps
+views                           LEF, GDS, netlist with parasitics in both modes at SS and FF, and Liberty at SS and
+                                FF read back; SS model's minimum period 844.7 ps, read-back setup at SS +12.3 ps
+                                (``doc/integration.rst``)
+abstract against release 1.1    ``scripts/views/compare_lef.py``: outline 186.246 by 125.82 um, 1,109 pins and 34
+                                supply shapes, all equal
+==============================  ===================================================================================
+
+The abstracts were compared in the working build, whose two DEFs equal the release run's. Not checked in release
+1.2: further ``--seed`` DRC draws on the revision 1 layout; the slice script (``make check-views-slices``), which
+was not run; the views' bad inputs on the release build (they were run, 26 of 26, in the working build on release
+1.1's views of the same scripts); a clean CI run of the new CI order.
 
 Release 1.1
 ===========

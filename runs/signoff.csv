@@ -16,3 +16,20 @@ iex,setup_slack_ns,0.007423
 iex,synth_cells,69916
 iex,timed_endpoints,39724
 iex,wire_length_um,1.03512e+06
+iex_rev1,bench_dependent_adds_per_cycle,1
+iex_rev1,bench_issue_to_result_cycles,7
+iex_rev1,bench_ops_per_lane_cycle,1
+iex_rev1,cell_area_um2,12691.1
+iex_rev1,core_area_um2,22104
+iex_rev1,die_area_um2,23433.5
+iex_rev1,excepted_endpoints,3776
+iex_rev1,exceptions,22
+iex_rev1,hold_slack_ns,0.00768
+iex_rev1,logic_power_mw,25.1234
+iex_rev1,max_delays_ns,5.851
+iex_rev1,period_ns,0.851
+iex_rev1,power_mw,92.9401
+iex_rev1,setup_slack_ns,0.012319
+iex_rev1,synth_cells,71405
+iex_rev1,timed_endpoints,39724
+iex_rev1,wire_length_um,1.04649e+06
