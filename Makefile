@@ -230,7 +230,7 @@ check-layout-cases: $(BUILD)/place/iex_place.def
 FUNCTION_CORES ?= 4
 REV1_FUNCTION_CORES ?= 3
 SLACK_CORES ?= 6
-LAYOUT_CORES ?= 4
+ROUTING_CORES ?= 4
 SIGNOFF_RUN = signoff run signoff/iex.toml -D build=$(BUILD) -j $(NUM_CORES)
 SIGNOFF_RUN_REV1 = signoff run signoff/iex_rev1.toml -D build=$(BUILD) -j $(NUM_CORES)
 CI_LOGS = $(BUILD)/ci
@@ -240,11 +240,13 @@ CI_FUNCTION_REV1 = signoff run signoff/iex_rev1.toml -D build=$(BUILD) -j $(REV1
                    --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_rev1
 CI_SLACK = signoff run signoff/iex.toml -D build=$(BUILD) -j $(SLACK_CORES) --only slack \
            --out build/signoff/ci_slack
-CI_LAYOUT = signoff run signoff/iex.toml -D build=$(BUILD) -j $(LAYOUT_CORES) \
-            --only placement,macros,grid,routing --out build/signoff/ci_layout
+CI_LAYOUT = signoff run signoff/iex.toml -D build=$(BUILD) -j $(NUM_CORES) \
+            --only placement,macros,grid --out build/signoff/ci_layout
+CI_ROUTING = signoff run signoff/iex.toml -D build=$(BUILD) -j $(ROUTING_CORES) --only routing \
+             --out build/signoff/ci_routing
 
 .PHONY: ci-function ci-function-rev1 ci-flow ci-early ci-final ci-layout ci-checks ci-signoff-slack \
-        ci-signoff-layout
+        ci-signoff-routing
 
 # One step, with its output in its own log
 # Steps side by side would mix their output, so each prints its verdict lines, or on a failure
@@ -263,8 +265,8 @@ endef
 # Only steps that read finished files run side by side, and the flow's stages stay serial, since
 # a parallel make once started a stage before its input was written. Each phase takes 15 threads
 # at most: the flow and the early check (NUM_CORES each) beside the two function runs, then the
-# routed layout's checks (NUM_CORES, SLACK_CORES, LAYOUT_CORES). The flow, the longest step of the
-# first phase, sets when the second starts.
+# routed layout's checks (NUM_CORES, SLACK_CORES, ROUTING_CORES). The flow sets when the second
+# phase starts, and the routing check, the longest step of the second, when it ends.
 ci:
 	$(MAKE) -j 3 ci-function ci-function-rev1 ci-flow
 	$(MAKE) -j 3 ci-layout
@@ -289,17 +291,19 @@ ci-final:
 
 # Checks of the routed layout
 # The project's checks share one step, because each make call hashes the stages' inputs into the
-# same stamp files, and two calls at once would race on them.
-ci-layout: ci-checks ci-signoff-slack ci-signoff-layout
+# same stamp files, and two calls at once would race on them. The routing check runs alone: its
+# strips are checked one after another at four threads whatever -j says, so it takes longest.
+ci-layout: ci-signoff-routing ci-signoff-slack ci-checks
 
-ci-checks:
-	$(call ci_step,check_layout,$(MAKE) -j 1 check-layout)
-	$(call ci_step,equivalence,$(MAKE) -j 1 check-equivalence)
+ci-signoff-routing:
+	$(call ci_step,routing,$(CI_ROUTING))
 
 ci-signoff-slack:
 	$(call ci_step,slack,$(CI_SLACK))
 
-ci-signoff-layout:
+ci-checks:
+	$(call ci_step,check_layout,$(MAKE) -j 1 check-layout)
+	$(call ci_step,equivalence,$(MAKE) -j 1 check-equivalence)
 	$(call ci_step,layout,$(CI_LAYOUT))
 
 # Sign-off: every stage to GDS and the views of release 1.1 and of revision 1, its ECO, the
