@@ -112,6 +112,25 @@ and message::
     ok   liberty_min_period_over liberty: exit 1, FAIL liberty: 1 violations (1 s)
     26 passed, 0 failed
 
+One corner a session
+--------------------
+
+A model written with both corners loaded takes the slow corner's clock-to-output at the fast corner too, which
+hides hold misses at the top. Each model is written in a session that loads only its corner's libraries and
+parasitics, and we read the output arcs of the release 1.2 run's models (clean build of b031fae) to confirm it.
+The table gives the smallest and largest first entry of the ``cell_rise`` tables of the 912 clock-to-output arcs
+of the 456 output pins, in ps:
+
+==========================  ===============  ===============
+Views                       SS model         FF model
+==========================  ===============  ===============
+release 1.1 layout          230.6 to 612.9   124.9 to 347.7
+revision 1 layout           238.8 to 612.7   128.8 to 348.7
+==========================  ===============  ===============
+
+The FF arcs are about 55% of the SS ones, so the fast model carries the fast corner's delays. The constraints of
+the views have no ``set_driving_cell``, so the clock port's driver is not counted into the arcs either.
+
 Not checked
 -----------
 
