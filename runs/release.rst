@@ -99,7 +99,8 @@ abstract against release 1.1    ``scripts/views/compare_lef.py``: outline 186.24
 The abstracts were compared in the working build, whose two DEFs equal the release run's. Not checked in release
 1.2: further ``--seed`` DRC draws on the revision 1 layout; the slice script (``make check-views-slices``), which
 was not run; the views' bad inputs on the release build (they were run, 26 of 26, in the working build on release
-1.1's views of the same scripts); a clean CI run of the new CI order.
+1.1's views of the same scripts). A clean CI run of the order that followed (bc8481b) passed here in 3,228 s
+(``ci.rst``).
 
 Release 1.1
 ===========

@@ -1,0 +1,109 @@
+CI time
+=======
+
+CI builds release 1.1's layout from an empty build folder at four threads and checks it with the sign-off
+command's function, early, slack, placement, macros, grid and routing checks, the project's layout checks and
+the equivalence of the final netlist. Release 1.0's CI (db0ef3a) passed in 25 minutes with all of that in series.
+Release 1.1's (ebea171) took 66 minutes, and the two-phase order of release 1.2 (359d17c) 52 minutes (3,112 s)
+on the CI machine. We measured each part on this machine to find where the time went.
+
+Where the time went
+-------------------
+
+We rebuilt release 1.0 (9c28270) from an empty build folder with ``make final NUM_CORES=4`` and timed its stages
+against release 1.1's layout as the release 1.2 run of b031fae built it. The tools were the same for both. Times are
+each stage's wall time from its log, in seconds:
+
+=================================  ===========  ===========
+Stage                              Release 1.0  Release 1.1
+=================================  ===========  ===========
+global placement                   61           213
+placement repair                   69           102
+clock tree with repair             117          335
+global route with repair           59           207
+detailed route                     111          104
+ECO stage                          64           585
+whole flow to the final DEF        641          1,711
+=================================  ===========  ===========
+
+Release 1.1's power work made the flow nearly three times as long. Placement and every repair price the power of
+the workload's waves, and that tripled global placement (the placer's own line reads ``Took 196 seconds`` against
+55) and the repairs after the clock tree (256 s against 97) and after global routing (162 s against 32). The ECO
+stage grew from one to ten minutes. We timed each of its steps by a copy of ``flow/eco.tcl`` with a time stamp
+after each command, run in a scratch checkout of bc8481b::
+
+    PROBE set swapped ()                              105.8 s
+    PROBE puts "Flops moved to RVT: [dict size $sw    515.8 s
+    PROBE repair_timing -setup -setup_margin 0        561.4 s
+    PROBE repair_timing -recover_power 100 -setup_    619.5 s
+
+The swap of flops to RVT takes 410 s of the stage's 681 s. It reads each flop's slack after the swap before it, so
+the timer updates once for each of the 7,096 flops that it swaps. The two power recoveries take another two
+minutes.
+
+The waves themselves cost little. The simulator wrote the workload's VCD 6 s after the floorplan ended, and the
+layout hook that reads it took about 12 s of each session (the ECO stage's first probe lines). In ebea171's CI
+every step after the flow also waited for the one before it. Timed one at a time on a build of release 1.1's
+layout, those steps took 47 minutes: the sign-off layout run 1,667 s, the early check 973 s, the layout checks
+146 s and the equivalence 46 s.
+
+The sign-off parts take the same time on both layouts. We ran the routing, slack and early checks of release 1.0's
+layout side by side at CI's thread counts and compared them with the same steps of the CI run below:
+
+=========================  =======  ===========  ===========
+Sign-off step              Threads  Release 1.0  Release 1.1
+=========================  =======  ===========  ===========
+routing                    4        1,272 s      1,277 s
+slack                      6        979 s        1,004 s
+early (placed layout)      4        1,173 s      1,204 s
+=========================  =======  ===========  ===========
+
+On today's tools, release 1.0's 11-minute flow followed by the early check and then by routing and slack side by
+side would take about 51 minutes, so db0ef3a's 25-minute CI ran these steps far faster on the tools of its day. We
+kept no log of that run and can't say which step changed. Two properties of the steps set their time now. The
+routing check checks its eight strips one after another at four threads, whatever ``-j`` gives (a run at ``-j 8``
+took 1,390 s, each strip's session again at four threads). Each timing session runs at one thread and spends most
+of its time in two full timing updates. A probe in OpenROAD of one such session on the final layout read the SPEF
+in 62 s and the constraints in 312 s, whose port budgets time the layout to find the tree's mean arrival, and the
+first report took another 126 s. The layout tool does the same three steps in 4.6, 8.2 and 1.2 s.
+
+CI order
+--------
+
+The flow and its scripts are release 1.1's, and the release rebuilds its database byte for byte, so the flow's
+time stays. The ECO's flop swap could be batched, but it would then read other slacks and make another layout.
+No check is left out. The order is in two phases. The function checks of ``iex`` and ``iex_rev1`` and the early
+check run beside the flow. The routed layout's checks then run side by side, with the routing check in a sign-off
+run of its own (bc8481b). Before, it shared a run with placement, macros and grid.
+
+A clean clone of bc8481b ran ``.ci/run`` on this machine with an empty home folder and passed in 3,228 s. Each
+step's line, in seconds:
+
+==================  =======  =====  ===============================================
+Step                Threads  Time   Phase
+==================  =======  =====  ===============================================
+function            4        374    first, beside the flow
+function_rev1       3        448    first, beside the flow
+place               4        472    first
+early               4        1,204  first, from the placed layout on
+final               4        1,476  first, after place
+routing             4        1,277  second
+slack               6        1,004  second
+check_layout        4        172    second, then equivalence and layout in series
+equivalence         4        58     second
+layout              4        130    second
+==================  =======  =====  ===============================================
+
+The first phase ended at 1,948 s and the second took 1,280 s. The flow alone sets the first, and the routing
+check the second, so CI on this machine can't end before about 50 minutes with every check in it. The same order
+of parts took 52 minutes on the CI machine before the routing check had a run of its own.
+
+What stays open
+---------------
+
+* The specification's aim of 30 minutes is not met. CI takes about 54 minutes on this machine. The flow takes 29
+  to 32 minutes at four threads and the routing check 21, and neither can be shortened without another layout or
+  fewer checks.
+* The time of release 1.0's CI parts on the tools of its day is not known, so the growth of the sign-off steps
+  is measured only on today's tools.
+* No clean CI run of bc8481b on the CI machine has been timed yet.
