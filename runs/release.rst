@@ -96,11 +96,49 @@ abstract against release 1.1    ``scripts/views/compare_lef.py``: outline 186.24
                                 supply shapes, all equal
 ==============================  ===================================================================================
 
-The abstracts were compared in the working build, whose two DEFs equal the release run's. Not checked in release
-1.2: further ``--seed`` DRC draws on the revision 1 layout; the slice script (``make check-views-slices``), which
-was not run; the views' bad inputs on the release build (they were run, 26 of 26, in the working build on release
-1.1's views of the same scripts). A clean CI run of the order that followed (bc8481b) passed here in 3,228 s
-(``ci.rst``).
+The abstracts were compared in the working build, whose two DEFs equal the release run's. The release run left out
+further ``--seed`` DRC draws on the revision 1 layout, the slice script (``make check-views-slices``) and the
+views' bad inputs, which had run, 26 of 26, in the working build on release 1.1's views of the same scripts. We ran
+all three afterwards on the release build (below). A clean CI run of the order that followed (bc8481b) passed here
+in 3,228 s (``ci.rst``).
+
+Later checks of the release build
+---------------------------------
+
+After the release run we ran on its build the checks that it had left out. Each sign-off run had its own ``--out``.
+
+* The slice script (``make check-views-slices``) placed the 6,464 datapath flops on the floorplan in 64 bands of
+  5 rows and passed the slice check.
+* The views' bad inputs (``make check-views-cases``) ran on the release views of both layouts, 26 passed and 0
+  failed on each.
+* Further sign-off DRC draws of revision 1's GDS (``signoff run signoff/iex_rev1.toml --only drc --seed N``) at
+  three threads. Seeds 1 to 4 ran in full. We then probed seeds 5 to 14 for windows over the ECO's new cells that
+  no draw had reached. A probe started the draw, placed its 50 windows once their clips were written, and was
+  stopped unless one held such a window. Seeds 5, 6, 7, 8, 10, 11 and 14 ran to the end, and 9, 12 and 13 were
+  stopped.
+
+Every draw passed with 0 violations and markers only in the stock rules:
+
+=========  ======  =======
+Draw       Result  Markers
+=========  ======  =======
+release    pass     75,728
+seed 1     pass     79,674
+seed 2     pass     77,753
+seed 3     pass     77,686
+seed 4     pass     79,335
+seed 5     pass     78,396
+seed 6     pass     80,597
+seed 7     pass     78,085
+seed 8     pass     77,703
+seed 10    pass     78,021
+seed 11    pass     77,974
+seed 14    pass     77,701
+=========  ======  =======
+
+The twelve draws reached 212 of the 247 windows (``scripts/drc/windows.py``). The new cells of the ECO lie in 25
+windows along the south edge, and the drawn ones hold 3,242 of the 3,243. The one left out is in window (4,0). The
+35 windows never drawn lie mainly in the three northern rows, over the macro row.
 
 Release 1.1
 ===========
