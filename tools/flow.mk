@@ -48,8 +48,9 @@ RUN_SYNTHESIS = $(SYNTHESIS_ENV) $(SYNTHESIS_TOOL) tools/synth.tcl > $(SYNTH_DIR
 # before the synthesized database existed.
 FLOW_WORK = $(CURDIR)/$(BUILD)/orfs
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/iex/base
+FLOW_CONFIG ?= flow/config.mk
 FLOW_MAKE = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-            DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+            DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
             WORK_HOME=$(FLOW_WORK) \
             OPENROAD_EXE=$(LAYOUT_TOOL) \
             NUM_CORES=$(NUM_CORES) \
@@ -63,7 +64,7 @@ FLOW_MAKE = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The simulator writes the run's waves from the RTL, and each layout hook reads the ports' part
 # through tools/layout_power.tcl, since the setting lasts one session.
 WORKLOAD_VCD = $(CURDIR)/$(BUILD)/power/workload.vcd
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 RUN_WORKLOAD = $(SIMULATOR) sim --threads $(NUM_CORES) --build-threads $(NUM_CORES) --seed 1 --timescale 1ns/1ps \
                $(RTL_FILES) $(BENCH_FILES) model/cells/ICGx1_ASAP7_75t_L.sv model/macros/fakeregfile_32x46.sv \
                --top iex_tb +test=workload -vcd $(WORKLOAD_VCD) > $(BUILD)/power/workload.log 2>&1 \
