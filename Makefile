@@ -10,7 +10,8 @@ STAMP_DIR = $(BUILD)/stamps
 VIEW_DIR = $(BUILD)/views
 
 # The RTL as the design description lists it
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON ?= design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 FUNC_SDC = constraints/iex_func.sdc
 SHIFT_SDC = constraints/iex_shift.sdc
 SYNTH_NETLIST = $(SYNTH_DIR)/iex_synth.v
@@ -33,7 +34,7 @@ $(STAMP_DIR)/$(1).sha: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-FLOW_SETTINGS = flow/config.mk tools/flow.mk
+FLOW_SETTINGS = $(sort flow/config.mk $(FLOW_CONFIG)) tools/flow.mk
 FLOORPLAN_SCRIPTS = $(addprefix flow/,floorplan.tcl layout_plan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
 PLACE_SCRIPTS = $(addprefix flow/,layout_plan.tcl slices.tcl scan_stitch.tcl place_repair.tcl report_timing.tcl) \
                 tools/layout_power.tcl
@@ -193,19 +194,45 @@ $(eval $(call views_rule,$(BUILD)/final,$(VIEW_DIR),views))
 
 # Early sign-off on the placed layout
 early: $(BUILD)/place/iex_place.def
-	$(SIGNOFF_RUN) --early $< --out build/signoff/early
+	$(SIGNOFF_RUN) --early $< --out build/signoff/$(SIGNOFF_NAME)_early
 
 # Picture of the routed layout, and the small copy that the README shows
+PICTURE_NAME ?= iex_final
+
 picture: $(BUILD)/final/iex_final.def
 	mkdir -p $(BUILD)/pictures
 	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/pictures/iex_final.png PICTURE_RESOLUTION=0.05 \
 	  PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -no_init flow/picture.tcl
-	convert $(BUILD)/pictures/iex_final.png -resize 640x640 -colors 64 runs/iex_final.png
+	convert $(BUILD)/pictures/iex_final.png -resize 640x640 -colors 64 runs/$(PICTURE_NAME).png
 
 # Revision 1: patched sources, synthesis and the ECO on the release layout
 include tools/eco.mk
 include eco/sources.mk
 include eco/rev1.mk
+
+# Speed grade iex_1250
+# Revision 1's sources, synthesized for the 800 ps clock and laid out by the same flow in a build
+# folder of its own. A target grade-NAME runs the target NAME of this makefile with the grade's
+# sources, constraints, flow settings and build folder, at a thread count of its own, since the
+# layout tools repeat a run exactly only at the same count.
+GRADE = iex_1250
+GRADE_CORES ?= 8
+GRADE_SDC = constraints/iex_1250_func.sdc
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=build/$(GRADE) NUM_CORES=$(GRADE_CORES) \
+             DESIGN_JSON=eco/design_1250.json FLOW_CONFIG=flow/iex_1250.mk FUNC_SDC=$(GRADE_SDC) \
+             CHECKS=build/checks/$(GRADE) SIGNOFF_NAME=$(GRADE) PICTURE_NAME=$(GRADE)_final
+
+.PHONY: grade-constraints check-grade-constraints
+
+grade-%: rev1-sources check-grade-constraints
+	$(GRADE_MAKE) $*
+
+# The grade's constraints are the release's at 800 ps
+grade-constraints:
+	python3 scripts/constraints/speed_grade.py $(FUNC_SDC) $(GRADE_SDC) --name $(GRADE) --period 800
+
+check-grade-constraints:
+	python3 scripts/constraints/speed_grade.py $(FUNC_SDC) $(GRADE_SDC) --name $(GRADE) --period 800 --check
 
 # Layout checks: start utilization on the floorplan, the rest on the final layout
 LAYOUT_CHECK = $(OPENROAD) -exit -no_splash -no_init -threads $(NUM_CORES)
@@ -214,7 +241,7 @@ check-layout: $(BUILD)/final/iex_final.def
 	CHECK_DEF=$(BUILD)/floorplan/iex_floorplan.def $(LAYOUT_CHECK) scripts/check_utilization.tcl
 	CHECK_DEF=$(BUILD)/final/iex_final.def $(LAYOUT_CHECK) scripts/check_slvt.tcl
 	CHECK_DEF=$(BUILD)/final/iex_final.def $(LAYOUT_CHECK) scripts/check_slices.tcl
-	CHECK_DEF=$(BUILD)/final/iex_final.def CHECK_CONFIG=flow/config.mk $(LAYOUT_CHECK) scripts/check_floorplan.tcl
+	CHECK_DEF=$(BUILD)/final/iex_final.def CHECK_CONFIG=$(FLOW_CONFIG) $(LAYOUT_CHECK) scripts/check_floorplan.tcl
 
 # The layout checks on their bad inputs, each of which must fail
 check-layout-cases: $(BUILD)/place/iex_place.def
@@ -231,13 +258,16 @@ FUNCTION_CORES ?= 4
 REV1_FUNCTION_CORES ?= 3
 SLACK_CORES ?= 6
 ROUTING_CORES ?= 4
-SIGNOFF_RUN = signoff run signoff/iex.toml -D build=$(BUILD) -j $(NUM_CORES)
-SIGNOFF_RUN_REV1 = signoff run signoff/iex_rev1.toml -D build=$(BUILD) -j $(NUM_CORES)
+SIGNOFF_NAME ?= iex
+SIGNOFF_RUN = signoff run signoff/$(SIGNOFF_NAME).toml -D build=$(BUILD) -j $(NUM_CORES)
 CI_LOGS = $(BUILD)/ci
 CI_FUNCTION = signoff run signoff/iex.toml -D build=$(BUILD) -j $(FUNCTION_CORES) \
               --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 CI_FUNCTION_REV1 = signoff run signoff/iex_rev1.toml -D build=$(BUILD) -j $(REV1_FUNCTION_CORES) \
                    --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_rev1
+CI_FUNCTION_GRADE = signoff run signoff/$(GRADE).toml -D build=build/$(GRADE) -j $(REV1_FUNCTION_CORES) \
+                    --only lock,design,bench --out build/signoff/ci_function_grade
+GRADE_EARLY_CORES ?= 2
 CI_SLACK = signoff run signoff/iex.toml -D build=$(BUILD) -j $(SLACK_CORES) --only slack \
            --out build/signoff/ci_slack
 CI_LAYOUT = signoff run signoff/iex.toml -D build=$(BUILD) -j $(NUM_CORES) \
@@ -246,20 +276,22 @@ CI_ROUTING = signoff run signoff/iex.toml -D build=$(BUILD) -j $(ROUTING_CORES) 
              --out build/signoff/ci_routing
 
 .PHONY: ci-function ci-function-rev1 ci-flow ci-early ci-final ci-layout ci-checks ci-signoff-slack \
-        ci-signoff-routing
+        ci-signoff-routing ci-grade-early ci-grade-route
 
 # One step, with its output in its own log
 # Steps side by side would mix their output, so each prints its verdict lines, or on a failure
 # the end of its log, at once when it ends.
-define ci_step
-	@mkdir -p $(CI_LOGS)
-	@echo "$(1): started"
-	@start=$$(date +%s); { $(2); } > $(CI_LOGS)/$(1).log 2>&1; status=$$?; \
-	  summary=$$(if [ $$status -eq 0 ]; then grep -hE '^(PASS|FAIL|OPEN|SIGNOFF) ' $(CI_LOGS)/$(1).log; \
-	    else echo "$(1): end of $(CI_LOGS)/$(1).log"; tail -n 40 $(CI_LOGS)/$(1).log; fi; \
-	    echo "$(1): exit $$status after $$(($$(date +%s) - start)) s"); \
+define logged_step
+	@mkdir -p $(1)
+	@echo "$(2): started"
+	@start=$$(date +%s); { $(3); } > $(1)/$(2).log 2>&1; status=$$?; \
+	  summary=$$(if [ $$status -eq 0 ]; then grep -hE '^(PASS|FAIL|OPEN|SIGNOFF) ' $(1)/$(2).log; \
+	    else echo "$(2): end of $(1)/$(2).log"; tail -n 40 $(1)/$(2).log; fi; \
+	    echo "$(2): exit $$status after $$(($$(date +%s) - start)) s"); \
 	  printf '%s\n' "$$summary"; exit $$status
 endef
+
+ci_step = $(call logged_step,$(CI_LOGS),$(1),$(2))
 
 # Two phases
 # Only steps that read finished files run side by side, and the flow's stages stay serial, since
@@ -277,6 +309,17 @@ ci-function:
 ci-function-rev1:
 	$(call ci_step,rev1_sources,$(MAKE) -j 1 rev1-sources)
 	$(call ci_step,function_rev1,$(CI_FUNCTION_REV1))
+	$(call ci_step,function_grade,$(CI_FUNCTION_GRADE))
+	$(call ci_step,grade_place,$(MAKE) -j 1 grade-place)
+	$(MAKE) -j 2 ci-grade-early ci-grade-route
+
+# The speed grade's flow through detailed routing, with its early check from placement on
+ci-grade-early:
+	$(call ci_step,grade_early,signoff run signoff/$(GRADE).toml -D build=build/$(GRADE) -j $(GRADE_EARLY_CORES) \
+	  --early build/$(GRADE)/place/iex_place.def --out build/signoff/ci_grade_early)
+
+ci-grade-route:
+	$(call ci_step,grade_route,$(MAKE) -j 1 grade-route)
 
 # Flow, with the early check from placement on
 ci-flow:
@@ -306,19 +349,51 @@ ci-checks:
 	$(call ci_step,equivalence,$(MAKE) -j 1 check-equivalence)
 	$(call ci_step,layout,$(CI_LAYOUT))
 
-# Sign-off: every stage to GDS and the views of release 1.1 and of revision 1, its ECO, the
-# whole sign-off run of each, and the project's own checks of what the command does not
-# measure on each layout. The whole runs write their main figures to runs/signoff.csv, which
-# CI's partial runs are then held to.
-signoff: views rev1-views
-	$(SIGNOFF_RUN) --record --out build/signoff/iex
-	$(MAKE) check-layout
-	$(MAKE) checks
-	$(MAKE) check-views
-	$(SIGNOFF_RUN_REV1) --record --out build/signoff/iex_rev1
-	$(MAKE) rev1-check-layout
-	$(MAKE) rev1-checks
-	$(MAKE) rev1-check-views
+# Sign-off
+# Every stage to GDS and the views of each layout, the whole sign-off run of each name and the
+# project's own checks of what the command does not measure, on each layout. Release 1.1's layout
+# and revision 1's ECO on it share one build folder and run in one chain; the speed grade has a
+# folder of its own and runs beside it. In each chain the stages stay serial, the sign-off runs
+# start once their layouts are complete, each at SIGNOFF_CORES threads with its own folder, and the
+# own checks follow them. Each step writes its own log in build/release and prints its verdict
+# lines when it ends. The whole runs write their main figures to runs/signoff.csv, which CI's
+# partial runs are then held to.
+SIGNOFF_CORES ?= 4
+RELEASE_LOGS = build/release
+SIGNOFF_WHOLE = signoff run signoff/$(1).toml -D build=build/$(2) -j $(SIGNOFF_CORES) --record --out build/signoff/$(1)
+
+.PHONY: signoff-release signoff-grade signoff-iex signoff-iex_rev1 signoff-$(GRADE) compare-grade-abstract
+
+signoff:
+	@echo "signoff: started $$(date -u '+%Y-%m-%d %H:%M:%S UTC')"
+	@start=$$(date +%s); $(MAKE) --no-print-directory -j 1 rev1-sources check-grade-constraints \
+	  && $(MAKE) --no-print-directory -j 2 signoff-release signoff-grade \
+	  && $(MAKE) --no-print-directory compare-grade-abstract; status=$$?; \
+	  echo "signoff: exit $$status after $$(($$(date +%s) - start)) s"; exit $$status
+
+signoff-release:
+	$(call logged_step,$(RELEASE_LOGS),iex_layouts,$(MAKE) -j 1 views rev1-views)
+	$(MAKE) --no-print-directory -j 2 signoff-iex signoff-iex_rev1
+	$(call logged_step,$(RELEASE_LOGS),iex_checks,$(MAKE) -j 1 check-layout checks check-views)
+	$(call logged_step,$(RELEASE_LOGS),iex_rev1_checks,$(MAKE) -j 1 rev1-check-layout rev1-checks rev1-check-views)
+
+signoff-grade:
+	$(call logged_step,$(RELEASE_LOGS),$(GRADE)_layout,$(GRADE_MAKE) -j 1 views)
+	$(MAKE) --no-print-directory signoff-$(GRADE)
+	$(call logged_step,$(RELEASE_LOGS),$(GRADE)_checks,$(GRADE_MAKE) -j 1 check-layout checks check-views)
+
+# The grade's abstract must equal release 1.2's in outline, pins and supply shapes
+compare-grade-abstract:
+	python3 scripts/views/compare_lef.py build/iex/rev1/views/iex.lef build/$(GRADE)/views/iex.lef
+
+signoff-iex:
+	$(call logged_step,$(RELEASE_LOGS),iex_signoff,$(call SIGNOFF_WHOLE,iex,iex))
+
+signoff-iex_rev1:
+	$(call logged_step,$(RELEASE_LOGS),iex_rev1_signoff,$(call SIGNOFF_WHOLE,iex_rev1,iex))
+
+signoff-$(GRADE):
+	$(call logged_step,$(RELEASE_LOGS),$(GRADE)_signoff,$(call SIGNOFF_WHOLE,$(GRADE),$(GRADE)))
 
 clean:
 	rm -rf $(BUILD)

@@ -653,6 +653,66 @@ layout, except the removed cells, and its goals allow no moved start cell and no
 hold.
 
 
+
+Speed grade iex_1250
+--------------------
+
+The speed grade iex_1250 is revision 1 at 1,250 MHz, a core clock period of 800 ps. Its function, latency, outline,
+pins and supply shapes are those of release 1.2, so it takes release 1.2's place in the core. The grade is closed
+by implementation alone. Revision 1's patched sources are synthesized again for the shorter period and laid out by
+the same flow in a build folder of its own (``make grade-NAME`` runs the target NAME on it). Release 1.2 stays the
+1,175 MHz part.
+
+The grade's functional constraints, ``constraints/iex_1250_func.sdc``, are those of the functional mode with
+``clk`` at 800 ps. ``scripts/constraints/speed_grade.py`` writes them from the release's file, and ``make
+check-grade-constraints`` fails if any other line differs. The APB clock, the shift mode, the uncertainties, the
+OCV derates and every port share stay as they are, so each port budget in ps shrinks with the period:
+
+==============  ==========  ================  ================
+Port            Share       Outside (ps)      Inside (ps)
+==============  ==========  ================  ================
+``issue_*``     40% in      320               455
+``dispatch_*``  50% in      400               375
+``load_*``      55% in      440               335
+``result_*``    50% out     400               375
+``apb_*``       40% in/out  1,600             2,375
+==============  ==========  ================  ================
+
+Path classes. Release 1.2's sign-off timing of revision 1 at SS (release run of b031fae) had a worst setup slack of
++12.3 ps at 851 ps. The period and every timing exception bounded by one core period lose 51 ps at 800 ps, and
+1,783 of the 20,334 setup endpoints had less slack than that. They fall into the classes below. The figure needed
+is what each class's worst path must gain to meet 800 ps with the same uncertainty and OCV.
+
+===================================================  ==========  ===========  ===========  ==========
+Class (endpoints)                                    Endpoints   Worst slack  Under 51 ps  Needed
+                                                                 at 851 (ps)               (ps)
+===================================================  ==========  ===========  ===========  ==========
+EX2 resolution into ``ex2_result``                   640         +12.3        162          38.7
+register-file read into ``rr_operand1/2``            1,280       +12.8        576          38.2
+counters, events and carry into ``value``            2,448       +15.5        433          35.5
+EX1 loop into ``ex1_sum`` and ``ex1_carry``          1,280       +16.1        580          34.9
+shift operand and branch outcome in EX1 and EX2      650         +27.1        14           23.9
+register-file write into ``g_entry.value``           8,192       +43.5        17           7.5
+counter copy ``hold_q`` (one core period)            144         +47.8        1            3.2
+===================================================  ==========  ===========  ===========  ==========
+
+How the grade buys them. The classes need 4 to 5% of their data paths, and the outline leaves about one point of
+utilization, so neither a wider netlist nor a new floorplan is open.
+
+- Synthesis at 800 ps. With the release's script and settings, synthesis of revision 1 for 800 ps gives 70,820
+  cells of 11,501.0 um2 and meets the period by its own layout estimate with 7 ps to spare, against 71,415 cells of
+  11,515.7 um2 and 1 ps to spare for 851 ps. The area is 0.1% smaller, so the start utilization stays at 56.0% in
+  release 1.2's outline. SLVT is 7.0% of the synthesized cells, against 4.2%.
+- Repair. Placement, the clock tree step, global routing and the ECO stage repair setup as in release 1.2, with
+  the same margins, and take SLVT where a path needs it. The specification allows 35% of the cells.
+- Power steps. Release 1.1's power steps all act by slack, so they stay everywhere: the workload's pricing of
+  placement and repair, power recovery with a margin of 5 ps, and the RVT swap of flops with more than 20 ps on
+  both sides. At 800 ps they find fewer cells with slack to spare. The power goal of 28.0 mW allows 26.7 mW for
+  release 1.2's cells at the higher clock and 1.3 mW for faster cells.
+
+Placed timing at SS with scan, clock gates, OCV and uncertainty decides whether this suffices before any routing:
+it must be within about 5% of the period (40 ps).
+
 Status
 ------
 

@@ -23,7 +23,9 @@ proc read_settings {path} {
   set file [open $path]
   foreach line [split [read $file] \n] {
     regsub {#.*$} $line {} line
-    if {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=(.*)$} $line -> name value]} {
+    if {[regexp {^\s*include\s+(?:.*[/)\s])?([^/)\s]+\.mk)\s*$} $line -> included]} {
+      set settings [dict merge $settings [read_settings [file join [file dirname $path] $included]]]
+    } elseif {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=(.*)$} $line -> name value]} {
       dict set settings $name [string trim $value]
     }
   }

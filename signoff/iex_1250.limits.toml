@@ -1,0 +1,96 @@
+# Chinle-IEX integer execution cluster, 1,250 MHz speed grade: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 170000                     # ceiling: twice the 85,000-cell estimate
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeregfile_32x46 = 2.0   # each payload macro
+
+# Clocks by mode
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.800
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "pclk"
+modes = ["func"]
+period_ns = 4.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.025]
+
+# Port budgets in the functional mode, as shares of each port's own clock
+[[timing.port]]
+name = "issue_*"
+modes = ["func"]
+input_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "dispatch_*"
+modes = ["func"]
+input_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "load_*"
+modes = ["func"]
+input_pct = [0, 55]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "result_*"
+modes = ["func"]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "apb_*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# Throughput and latency from the sustained testbench run
+[[goal]]
+figure = "bench_ops_per_lane_cycle"
+min = 1.0
+
+[[goal]]
+figure = "bench_dependent_adds_per_cycle"
+min = 1.0
+
+[[goal]]
+figure = "bench_issue_to_result_cycles"
+max = 7
+
+# Outline: release 1.2's 1.5:1 rectangle, so that the speed grade takes the same place in the
+# core (23,433.5 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 23434
+
+# Standard-cell power of the workload at TT, the payload macros' estimate left out: release
+# 1.2's 25.12 mW taken to 1,250 MHz (26.7 mW), and 5% for the faster cells
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 28.0
