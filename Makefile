@@ -154,8 +154,8 @@ $(BUILD)/final/iex_final.gds: $(STAMP_DIR)/gds.sha
 	$(FLOW_MAKE) do-gds
 	cp $(FLOW_RESULTS)/6_final.gds $@
 
-# Hand-off views: abstract LEF, Liberty at SS and FF, netlist, parasitics and constraints, made
-# from the final layout in the folder $(1) into the folder $(2), with the stamp $(3).
+# Hand-off views: abstract LEF, Liberty of each mode at SS and FF, netlist, parasitics and constraints,
+# made from the final layout in the folder $(1) into the folder $(2), with the stamp $(3).
 # Each corner's parasitics are extracted by OpenROAD from the final DEF, as sign-off extracts
 # them, and the router's sessions of that corner read them. The views count as made only once
 # every session has ended, so a failed session leaves no set that make would take as complete.

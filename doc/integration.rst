@@ -296,10 +296,11 @@ Hand-off views
 
 ``make views`` writes the views under ``build/iex/views`` from the final layout, in one session for each mode and
 corner. Each session reads its mode's constraints without the driving cells and writes them back for its own corner,
-with the port budgets counted from the register nearest that corner's mean arrival. The two functional sessions also
-write the Liberty model of their corner, so the models hold the functional mode only, and the slow one writes the
-abstract. These four constraint files are the ones for the top. ``iex_func_model.sdc`` and ``iex_shift_model.sdc`` in
-the same folder are only their sources, and they load only beside the sign-off command's SDC helper.
+with the port budgets counted from the register nearest that corner's mean arrival. These four constraint files are
+the ones for the top. ``iex_func_model.sdc`` and ``iex_shift_model.sdc`` in the same folder are only their sources,
+and they load only beside the sign-off command's SDC helper. Every session also writes the Liberty model of its mode
+and corner, whose library name gives both (``iex_shift_fast`` in ``iex_shift_fast.lib``), and the slow functional one
+writes the abstract.
 
 The parasitics are extracted for the views, as sign-off extracts them, and not taken from the flow. Before the
 sessions of a corner, OpenROAD extracts the final DEF with that corner's libraries, the kit's rules and the
@@ -327,16 +328,19 @@ constraints              ``iex_func_slow.sdc``,    read with the netlist above, 
                          ``iex_func_fast.sdc``,
                          ``iex_shift_slow.sdc``,
                          ``iex_shift_fast.sdc``
-Liberty models           ``iex_slow.lib``,         OpenSTA: setup and hold arcs at every data input from its
-                         ``iex_fast.lib``          clock, clock-to-output arcs at every output, period and
-                                                   clock tree arcs at both clocks, each clock's minimum period
-                                                   at most its period in the constraints of the same corner,
-                                                   and ten named ports timed through the model against the
-                                                   netlist with its parasitics, within 5 ps
+Liberty models           ``iex_func_slow.lib``,    OpenSTA: setup and hold arcs at every data input from its
+                         ``iex_func_fast.lib``,    clock, clock-to-output arcs at every output, period and
+                         ``iex_shift_slow.lib``,   clock tree arcs at both clocks, each clock's minimum period
+                         ``iex_shift_fast.lib``    at most its period in the constraints of the model's own mode
+                                                   and corner (5 ns for both clocks in shift), and ten named
+                                                   ports timed through the model against the netlist with its
+                                                   parasitics in the same mode, within 5 ps
 =======================  ========================  =============================================================
 
 The resets have setup arcs only, because the constraints check no hold on them, and ``scan_en`` has none, because
-the functional mode holds it low.
+each mode holds it at a constant, low in the functional mode and high in shift. The Liberty check takes the mode of
+a model from its library name and that of the constraints from their constant on ``scan_en``, and fails where the
+two differ, so no model is held to the other mode's period.
 
 Read-back results
 ~~~~~~~~~~~~~~~~~
@@ -423,15 +427,34 @@ only the conditioned arcs, so every register behind a clock gate loses its risin
 endpoints of release 1.0's views at SS). The read-back therefore moves the constant from the ``scan_en`` port to the scan
 flops' own SE pins, which times the gates as open. A top that times the block's netlist in shift mode needs the same.
 
+The shift models need no such step. They are written with ``scan_en`` held high at its port, as the shift constraints
+hold it, and the router's timer keeps every register behind a clock gate in them. We made and read back the four
+models on release 1.1's layout in the working build (``make views`` and ``make check-views``), where each shift model
+has the same arcs at every pin as the functional model of its corner, and no value of the two differs by more than
+0.3 ps. The timer keeps the checks at the scan flops' D pins with SE high, so the shift models keep setup and hold
+arcs at the functional inputs, which the shift constraints also time, and their minimum period is that of the
+functional register paths, not of the chains. The minimum periods of that run, in ps:
+
+======  =====  ==========  ==========  ======
+Mode    Clock  SS model    FF model    Period
+======  =====  ==========  ==========  ======
+func    clk    845.9       528.8       851
+func    pclk   1,020.5     513.7       4,000
+shift   clk    845.9       528.8       5,000
+shift   pclk   1,020.5     513.7       5,000
+======  =====  ==========  ==========  ======
+
+The named ports of each shift model agree with the netlist's shift timing within 0.2 ps at both corners.
+
 
 What was not checked
 --------------------
 
 * No top was built with the views. The abstract and the GDS were read in R0 only, and whether a top's router reaches
   the M9 pins inside the M9 obstruction, and a merged top's DRC and LVS, were not tried.
-* The Liberty models hold the functional mode only, so scan shift at the top can be timed only with the netlist, its
-  parasitics and the shift constraints of each corner. They carry no power data, and their ``area`` (13,515.2 um2 in
-  revision 1) is a sum of cell areas, not the outline's.
+* The shift models were made and read back on release 1.1's layout only. Release 1.2's views, of the revision 1
+  layout, were not made again, so they hold the functional models alone. The models carry no power data, and their
+  ``area`` (13,515.2 um2 in revision 1) is a sum of cell areas, not the outline's.
 * Of the model's arcs only the ten named ports were compared in value, at SS and FF. The other ports were checked
   for the presence of their arcs. The minimum period was compared with the clock's period only, and the pulse width
   arcs were not compared. The minimum period is the period less the worst register-to-register setup slack of the

@@ -33,11 +33,15 @@ read_sdc $views/iex_${mode}_model.sdc
 set_propagated_clock [all_clocks]
 write_sdc $views/iex_${mode}_${corner}.sdc
 
-if {$mode eq "func"} {
-  # The model holds the tree's own latency, not the source's
-  set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name iex_$corner -cell_name iex $views/iex_$corner.lib
-  if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/iex.lef
-  }
+# The model holds the tree's own latency, not the source's
+set_clock_latency -source 0 [all_clocks]
+
+# Timing model of the mode
+# The shift model keeps scan_en held at its port. The router's timer keeps every register behind
+# a clock gate that way, so the constant needs no move to the scan flops' enables, which the
+# netlist's read-back makes in OpenSTA.
+write_timing_model -library_name iex_${mode}_$corner -cell_name iex $views/iex_${mode}_$corner.lib
+
+if {$mode eq "func" && $corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/iex.lef
 }

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 # Ports without the usual arcs
 # The resets have setup arcs alone, because the constraints cut the hold checks of their
-# asynchronous paths. The scan enable is held low in the functional mode, so it has none.
+# asynchronous paths. The scan enable is held in both modes, low or high, so it has none.
 set ::reset_ports {rst_n {clk} presetn {clk pclk}}
 set ::clock_ports {clk pclk}
 set ::constant_ports {scan_en}
@@ -55,6 +55,16 @@ proc model_min_period {path clock} {
     }
   }
   return $largest
+}
+
+proc model_library {path} {
+  set file [open $path]
+  set text [read $file 4096]
+  close $file
+  if {![regexp {library\s*\(\s*"?(\w+)"?\s*\)} $text -> name]} {
+    error "$path names no library"
+  }
+  return $name
 }
 
 # Top-level copy of the block, one instance with every port brought out by name
@@ -141,11 +151,20 @@ proc check {} {
   puts "[llength $ports] ports: [dict get $counts setup] with setup, [dict get $counts hold] with hold,\
     [dict get $counts output] with clock to output arcs"
 
-  # Minimum period of each clock against its period in the constraints
+  # Minimum period of each clock against its period in the constraints of the model's mode
   # A top that times the block with its model reads a violation wherever the model's minimum
-  # period is over the clock's period.
+  # period is over the clock's period. The model's library name gives its mode, and the
+  # constant on scan_en gives that of the constraints.
   set sdc [view_file VIEW_SDC]
   set periods [sdc_periods $sdc]
+  set mode [sdc_mode $sdc]
+  set library [model_library $liberty]
+  puts "model $library, $mode constraints [file tail $sdc]"
+  if {![regexp {^iex_(func|shift)_(slow|fast)$} $library -> model_mode]} {
+    lappend violations "library $library names no mode and corner"
+  } elseif {$model_mode ne $mode} {
+    lappend violations "the $model_mode model $library is compared with the $mode constraints [file tail $sdc]"
+  }
   foreach clock $::clock_ports {
     set period [dict get $periods $clock]
     set minimum [model_min_period $liberty $clock]
@@ -168,7 +187,7 @@ proc check {} {
   if {![link_design view_top]} {
     error "the model does not link in a top-level copy"
   }
-  port_clocks $periods
+  port_clocks $periods $mode
   set figures [port_figures]
   write_figures [file join [setting VIEW_WORK] model_ports.txt] $figures
 

@@ -71,14 +71,14 @@ set ::named_ports {
   result_data[0] result_data[319] result_valid[4] apb_pwdata[0] apb_prdata[31]
 }
 
-# Constraints of the port timing: both clocks at the block's pins with the
-# functional uncertainty, the scan enable low and the functional output load
+# Constraints of the port timing: both clocks at the block's pins with the uncertainty and
+# output load that both modes share, and the scan enable as the mode holds it
 set ::setup_uncertainty 25
 set ::hold_uncertainty 8
 
 # The model's delay arcs carry no derate, while its setup and hold arcs already hold the
 # block's own, so the model takes the 5% on cell delays that a top applies to every cell.
-proc port_clocks {periods} {
+proc port_clocks {periods mode} {
   set_timing_derate -early 0.95 -cell_delay
   set_timing_derate -late 1.05 -cell_delay
   create_clock -name clk -period [dict get $periods clk] [get_ports clk]
@@ -86,8 +86,19 @@ proc port_clocks {periods} {
   set_clock_uncertainty -setup $::setup_uncertainty [get_clocks {clk pclk}]
   set_clock_uncertainty -hold $::hold_uncertainty [get_clocks {clk pclk}]
   set_propagated_clock [get_clocks {clk pclk}]
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
   set_load 5 [all_outputs]
+}
+
+# Mode of a constraint file that write_sdc wrote, from the constant that it puts on scan_en
+proc sdc_mode {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^set_case_analysis\s+([01])\s+\[get_ports \{?scan_en\}?\]} $text -> value]} {
+    error "$path holds scan_en at no constant"
+  }
+  return [expr {$value ? "shift" : "func"}]
 }
 
 # Period of each clock in a constraint file that write_sdc wrote

@@ -116,7 +116,7 @@ proc check_command {check directory} {
   global views
   array set ::env [list \
     VIEW_NETLIST $views/iex.v VIEW_LEF $views/iex.lef VIEW_GDS $views/iex.gds \
-    VIEW_LIBERTY $views/iex_slow.lib VIEW_SPEF $views/iex_slow.spef VIEW_SDC $views/iex_func_slow.sdc \
+    VIEW_LIBERTY $views/iex_func_slow.lib VIEW_SPEF $views/iex_slow.spef VIEW_SDC $views/iex_func_slow.sdc \
     VIEW_MODE func VIEW_CORNER slow VIEW_WORK $directory BLOCK_PORTS "" \
     CHECK_DEF $::env(FLOORPLAN_DEF) SLICES_DEF $directory/slices.def]
   switch -- $check {
