@@ -206,7 +206,7 @@ check-cases: $(SYNTH_NETLIST) $(if $(LAST_LAYOUT_STAGE),$(CHECKS)/netlist/iex_$(
 # Each view is read back as the integration of the block reads it: the abstract LEF in
 # OpenROAD, the GDS in KLayout, and the netlist with its parasitics and constraints and the
 # Liberty models in OpenSTA, one corner a session. Each model's minimum period is held to the
-# clock's period in the constraints of its corner. The views are only read, so the target
+# clock's period in the constraints of its mode and corner. The views are only read, so the target
 # names no file that make could rebuild, and each script says which view is missing.
 VIEW_DIR ?= $(BUILD)/views
 VIEW_LAYOUT_DEF ?= $(BUILD)/final/iex_final.def
@@ -231,14 +231,15 @@ VIEW_STA = $(STA) -no_splash -threads $(CHECK_THREADS) -exit
 define view_check
 log=$(VIEW_CHECKS)/$(1).log; \
 $(2) > $$log 2>&1; status=$$?; \
-grep -hE "^(outline|[0-9]+ (ports|cells|drivers|endpoints|datapath)|Slices: [0-9]|scan_en held|clk |VDD|VSS|obstructions|iex |(func|shift) |port |minimum period |[a-z0-9_]+\[[0-9]+\] |  |PASS|FAIL)" $$log; \
+grep -hE "^(outline|[0-9]+ (ports|cells|drivers|endpoints|datapath)|Slices: [0-9]|scan_en held|clk |VDD|VSS|obstructions|iex |(func|shift) |port |model |minimum period |[a-z0-9_]+\[[0-9]+\] |  |PASS|FAIL)" $$log; \
 if [ $$status -ne 0 ] || ! grep -q "^PASS" $$log; then tail -3 $$log; echo "$(1): exit $$status"; failed="$$failed $(1)"; fi
 endef
 
 .PHONY: check-views check-views-slices check-views-cases
 
-# The netlist runs at each corner come first, since the Liberty check compares the model
-# with the block's own timing of the named ports at the same corner.
+# The netlist run of each mode and corner comes before that model's check, since the Liberty
+# check compares the model with the block's own timing of the named ports in the same mode
+# and at the same corner.
 check-views:
 	@rm -rf $(VIEW_CHECKS)
 	@mkdir -p $(VIEW_CHECKS)
@@ -250,17 +251,17 @@ check-views:
 	for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs="$(call view_libs,SS)"; else libs="$(call view_libs,FF)"; fi; \
 	  for mode in func shift; do \
-	    if [ $$mode = func ]; then ports=$(VIEW_CHECKS)/block_ports_$$corner.txt; else ports=; fi; \
+	    ports=$(VIEW_CHECKS)/block_ports_$${mode}_$$corner.txt; \
 	    $(call view_check,netlist_$${mode}_$$corner,$(VIEW_ENV) VIEW_SPEF=$(VIEW_DIR)/iex_$$corner.spef \
 	      VIEW_SDC=$(VIEW_DIR)/iex_$${mode}_$$corner.sdc VIEW_MODE=$$mode VIEW_CORNER=$$corner LIBERTY="$$libs" \
 	      BLOCK_PORTS=$$ports $(VIEW_STA) scripts/views/check_netlist.tcl); \
+	    $(call view_check,liberty_$${mode}_$$corner,$(VIEW_ENV) VIEW_LIBERTY=$(VIEW_DIR)/iex_$${mode}_$$corner.lib \
+	      VIEW_SDC=$(VIEW_DIR)/iex_$${mode}_$$corner.sdc BLOCK_PORTS=$$ports \
+	      $(VIEW_STA) scripts/views/check_liberty.tcl); \
 	  done; \
-	  $(call view_check,liberty_$$corner,$(VIEW_ENV) VIEW_LIBERTY=$(VIEW_DIR)/iex_$$corner.lib \
-	    VIEW_SDC=$(VIEW_DIR)/iex_func_$$corner.sdc BLOCK_PORTS=$(VIEW_CHECKS)/block_ports_$$corner.txt \
-	    $(VIEW_STA) scripts/views/check_liberty.tcl); \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL views:$$failed"; exit 1; fi; \
-	echo "PASS views: LEF, GDS, netlist with parasitics in both modes, Liberty at SS and FF within the clock periods"
+	echo "PASS views: LEF, GDS, netlist with parasitics in both modes, Liberty of both modes at SS and FF within their clock periods"
 
 # The slice placement script on the block's floorplan in a session of its own
 check-views-slices:
