@@ -250,10 +250,12 @@ check-layout-cases: $(BUILD)/place/iex_place.def
 # Continuous integration
 # The function checks of the sign-off command (bench, coverage, mutants) run on the RTL and on
 # revision 1's patched copy beside the flow at full size through routing and the ECO, and the
-# early constraint check runs on the placed layout while the flow goes on. On the routed layout
-# the floorplan and scan checks, the equivalence of the last netlist, the slack check and the
-# other layout checks of the sign-off command then run side by side. Misses that signoff/pending
-# lists leave it open, others fail it.
+# early constraint check runs on the placed layout while the flow goes on. Behind revision 1's
+# function checks, the speed grade's lock, design and bench checks run, then its flow through
+# detailed routing at its own thread count, with its early check from placement on. On the routed
+# layout of iex the floorplan and scan checks, the equivalence of the last netlist, the slack
+# check and the other layout checks of the sign-off command then run side by side. Misses that
+# signoff/pending lists leave it open, others fail it.
 FUNCTION_CORES ?= 4
 REV1_FUNCTION_CORES ?= 3
 SLACK_CORES ?= 6
@@ -295,9 +297,11 @@ ci_step = $(call logged_step,$(CI_LOGS),$(1),$(2))
 
 # Two phases
 # Only steps that read finished files run side by side, and the flow's stages stay serial, since
-# a parallel make once started a stage before its input was written. Each phase takes 15 threads
-# at most: the flow and the early check (NUM_CORES each) beside the two function runs, then the
-# routed layout's checks (NUM_CORES, SLACK_CORES, ROUTING_CORES). The flow sets when the second
+# a parallel make once started a stage before its input was written. In the first phase the flow
+# and the early check of iex (NUM_CORES each) run beside the two function runs, and the speed
+# grade's flow (GRADE_CORES) and early check (GRADE_EARLY_CORES) follow revision 1's function run
+# in its chain, so that they overlap the iex flow's later stages. The second phase holds the
+# routed layout's checks (NUM_CORES, SLACK_CORES, ROUTING_CORES). The flows set when the second
 # phase starts, and the routing check, the longest step of the second, when it ends.
 ci:
 	$(MAKE) -j 3 ci-function ci-function-rev1 ci-flow
@@ -362,6 +366,13 @@ SIGNOFF_CORES ?= 4
 RELEASE_LOGS = build/release
 SIGNOFF_WHOLE = signoff run signoff/$(1).toml -D build=build/$(2) -j $(SIGNOFF_CORES) --record --out build/signoff/$(1)
 
+# Two whole sign-off runs at most at once
+# A whole run of this block took up to about 20 GB at its peak, so three at once could exhaust the
+# machine's memory. Each run waits for one of two slots, held by a lock file.
+in_signoff_slot = ( mkdir -p $(RELEASE_LOGS); while :; do for slot in 1 2; do \
+                      flock -n -E 75 $(RELEASE_LOGS)/signoff_slot$$slot $(1); status=$$?; \
+                      [ $$status -ne 75 ] && exit $$status; done; sleep 30; done )
+
 .PHONY: signoff-release signoff-grade signoff-iex signoff-iex_rev1 signoff-$(GRADE) compare-grade-abstract
 
 signoff:
@@ -387,13 +398,13 @@ compare-grade-abstract:
 	python3 scripts/views/compare_lef.py build/iex/rev1/views/iex.lef build/$(GRADE)/views/iex.lef
 
 signoff-iex:
-	$(call logged_step,$(RELEASE_LOGS),iex_signoff,$(call SIGNOFF_WHOLE,iex,iex))
+	$(call logged_step,$(RELEASE_LOGS),iex_signoff,$(call in_signoff_slot,$(call SIGNOFF_WHOLE,iex,iex)))
 
 signoff-iex_rev1:
-	$(call logged_step,$(RELEASE_LOGS),iex_rev1_signoff,$(call SIGNOFF_WHOLE,iex_rev1,iex))
+	$(call logged_step,$(RELEASE_LOGS),iex_rev1_signoff,$(call in_signoff_slot,$(call SIGNOFF_WHOLE,iex_rev1,iex)))
 
 signoff-$(GRADE):
-	$(call logged_step,$(RELEASE_LOGS),$(GRADE)_signoff,$(call SIGNOFF_WHOLE,$(GRADE),$(GRADE)))
+	$(call logged_step,$(RELEASE_LOGS),$(GRADE)_signoff,$(call in_signoff_slot,$(call SIGNOFF_WHOLE,$(GRADE),$(GRADE))))
 
 clean:
 	rm -rf $(BUILD)

@@ -77,6 +77,7 @@ def main():
         sys.exit(f"no cell sizes in {args.lef}")
 
     totals = {}
+    slvt = {}
     cells = {}
     with open(args.table) as table:
         rows = csv.DictReader(table, delimiter="\t")
@@ -91,6 +92,8 @@ def main():
             watts = [float(row[key]) for key in ("internal_w", "switching_w", "leakage_w", "total_w")]
             entry = totals.setdefault(kind, [0, 0.0, 0.0, 0.0, 0.0, 0.0])
             entry[0] += 1
+            if cell.endswith("_SL"):
+                slvt[kind] = slvt.get(kind, 0) + 1
             entry[1] += areas[cell]
             for index, value in enumerate(watts):
                 entry[2 + index] += value
@@ -105,15 +108,21 @@ def main():
     if not totals:
         sys.exit(f"no instances in {args.table}")
 
-    print(f"{'class':<24}{'cells':>8}{'area um2':>11}{'internal':>10}{'switching':>10}{'leakage':>9}{'mW':>8}")
+    def share(count, total):
+        return f"{100.0 * count / total:>7.1f}" if total else f"{'':>7}"
+
+    print(f"{'class':<24}{'cells':>8}{'area um2':>11}{'internal':>10}{'switching':>10}{'leakage':>9}{'mW':>8}"
+          f"{'SLVT %':>7}")
     grand = [0, 0.0, 0.0, 0.0, 0.0, 0.0]
     for key, label in CLASSES:
         entry = totals.get(key, [0, 0.0, 0.0, 0.0, 0.0, 0.0])
         grand = [a + b for a, b in zip(grand, entry)]
         print(f"{label:<24}{entry[0]:>8,}{entry[1]:>11,.1f}" +
-              "".join(f"{value * 1e3:>{width}.3f}" for value, width in zip(entry[2:], (10, 10, 9, 8))))
+              "".join(f"{value * 1e3:>{width}.3f}" for value, width in zip(entry[2:], (10, 10, 9, 8))) +
+              share(slvt.get(key, 0), entry[0]))
     print(f"{'standard cells':<24}{grand[0]:>8,}{grand[1]:>11,.1f}" +
-          "".join(f"{value * 1e3:>{width}.3f}" for value, width in zip(grand[2:], (10, 10, 9, 8))))
+          "".join(f"{value * 1e3:>{width}.3f}" for value, width in zip(grand[2:], (10, 10, 9, 8))) +
+          share(sum(slvt.values()), grand[0]))
 
     if args.by_cell:
         print()
