@@ -7,7 +7,8 @@ processor places it 96 times. The block is closed flat, as one level, in ASAP7 a
 and how the block is built is in the Chinle-IEX specification. These notes give what the core needs to place, supply,
 clock, time and test the block, and say how we checked each hand-off view.
 
-Release 1.2 is revision 1 of the block. Its layout is release 1.1's with an ECO (``runs/eco.rst``), which adds
+Release 2.0 is the 1,250 MHz grade of revision 1 (Release 2.0 below), and its views are the ones to take for the
+faster part. Release 1.2 is revision 1 of the block at 1.175 GHz. Its layout is release 1.1's with an ECO (``runs/eco.rst``), which adds
 3,243 cells for the new logic of the counters and CONFIG and removes the 2,880 cells that this logic replaces. It
 keeps release 1.1's pins, outline and clock tree, and moves none of release 1.1's other cells. The hand-off views of
 release 1.2 are written from this revision 1 layout.
@@ -23,6 +24,49 @@ The sections that the ECO left as they were keep release 1.1's figures. The read
 (commit 9c28270), and neither in release 1.1's release run nor on the revision 1 views, whose outline, pins and
 supply shapes equal release 1.0's. Every figure names its run, and the read-back is repeated on every new layout.
 
+
+Release 2.0, the 1,250 MHz grade
+--------------------------------
+
+Release 2.0 is iex_1250, revision 1 at a ``clk`` period of 800 ps. It has revision 1's function and latency, and its
+abstract equals release 1.2's in outline, all 1,109 pins and the 34 supply shapes, so it takes release 1.2's place in
+the core without a change of floorplan or supply. ``pclk`` stays at 4.0 ns and the shift mode at 5.0 ns. Its views
+are written by ``make grade-views`` into ``build/iex_1250/views``, with the same files as release 1.2's. The figures
+of this section are from the grade run of ``runs/grade.rst``, whose final DEF and GDS the release 2.0 run rebuilt
+unchanged, and from its views' read-back in the working build.
+
+What changes for the core:
+
+* The period. The grade's constraints are the functional mode's with ``clk`` at 800 ps, and every other line is as in
+  release 1.2, the port shares among them.
+* The port budgets in ps, which shrink with the period: ``issue_*`` 320 ps outside (40%), ``dispatch_*`` and
+  ``result_*`` 400 ps (50%), ``load_*`` 440 ps (55%), the scan ports 0 to 15 400 ps, and ``rst_n`` and ``presetn``
+  800 ps to their synchronizers. The APB ports and scan port 16 keep their budgets.
+* The clock. The tree is new, with a mean arrival of 302.2 ps at SS and 179.0 ps at FF (own clock check), against
+  287.9 and 173.2 ps in release 1.2, so the top's spine balances the ``clk`` pin with the grade's figures.
+* The power, 26.53 mW of standard cells and 96.60 mW with the macros' estimate on the workload at TT, against 25.12
+  and 92.94 mW.
+* The models, written from the grade's layout. The functional model's minimum period at ``clk`` is 790.7 ps at SS
+  and 513.4 ps at FF, against 800 ps.
+
+===================================  ================  ======================
+Figure                               Release 1.2,      Release 2.0,
+                                     851 ps            800 ps
+===================================  ================  ======================
+worst setup slack at SS, ps          +12.3             +9.4
+worst hold slack at SS, ps           +27.2             +31.4
+worst setup slack at FF, ps          +200.7            +172.0
+worst hold slack at FF, ps           +7.7              +7.6
+clock insertion at SS / FF, ps       320.8 / 197.1     337.2 / 201.5
+clock skew at SS / FF, ps            33.7 / 24.3       29.1 / 17.0
+standard-cell power, mW              25.12             26.53
+total power, mW                      92.94             96.60
+===================================  ================  ======================
+
+The grade's views read back as release 1.2's did (``make grade-check-views``). The netlist with its parasitics gave
++9.4 ps of setup and +20.9 ps of hold at SS and +176.2 and +6.1 ps at FF in the functional mode. The ten named ports
+agreed between model and netlist within 0.2 ps in both modes at both corners. The sections below keep release 1.2's
+figures, which the grade's differ from only where this section says so.
 
 Revision 1
 ----------

@@ -713,6 +713,10 @@ utilization, so neither a wider netlist nor a new floorplan is open.
 Placed timing at SS with scan, clock gates, OCV and uncertainty decides whether this suffices before any routing:
 it must be within about 5% of the period (40 ps).
 
+The first layout run of the grade placed at +30.0 ps, so it went on with release 1.2's settings unchanged and met
+every target: +9.4 ps of setup at SS in sign-off on the register-file read, 2.22% SLVT and 26.53 mW of
+standard-cell power (``runs/grade.rst``).
+
 Status
 ------
 
