@@ -5,9 +5,10 @@ Each row is one run of the flow at full size that decided something. Slack is at
 from the layout tool's estimate at the stage reached unless the row says sign-off. A commit with an asterisk is the
 nearest one; the run was made on the working tree just before it. Area is the standard-cell area without taps and
 fill. A record of each run with its cause and outcome is in the file named in the first column. ``signoff.csv`` is
-written by the sign-off command (``signoff run signoff/iex.toml --record``, and ``signoff/iex_rev1.toml`` for
-revision 1) with the main figures of the last whole run, which later runs are held to. The ``eco.rst`` rows are
+written by the sign-off command (``signoff run signoff/iex.toml --record``, ``signoff/iex_rev1.toml`` for
+revision 1 and ``signoff/iex_1250.toml`` for the 1,250 MHz grade) with the main figures of the last whole run, which later runs are held to. The ``eco.rst`` rows are
 runs of the revision 1 ECO on release 1.1's layout, with the flow's extraction unless the stage is sign-off.
+The ``grade.rst`` row is the 1,250 MHz grade at 800 ps, whose slack counts against that period.
 ``hold.rst`` says where the hold buffers of the third routed run sit and why. The ``ci.rst`` rows give only the
 sign-off checks that CI runs (slack, routing, and placement for the area).
 
@@ -57,4 +58,5 @@ Run                       Commit      Stage        WNS     TNS    Hold    Short 
 ``eco.rst`` upsized       b031fae*    ECO          -3.5    -32.9  +8.1    0         0      n/a
 ``ci.rst`` 1.0 rebuild    9c28270     sign-off     +28.3   0      +9.5    n/a       0      n/a
 ``ci.rst`` CI run         bc8481b     sign-off     +7.4    0      +7.7    n/a       0      12,650
+``grade.rst`` grade run    8506964*    sign-off     +9.4    0      +7.6    0         0      12,752
 ========================  ==========  ===========  ======  =====  ======  ========  =====  ==========

@@ -98,6 +98,34 @@ The first phase ended at 1,948 s and the second took 1,280 s. The flow alone set
 check the second, so CI on this machine can't end before about 50 minutes with every check in it. The same order
 of parts took 52 minutes on the CI machine before the routing check had a run of its own.
 
+
+The speed grade in CI
+---------------------
+
+From commit 8506964 on, CI also runs the speed grade iex_1250. Behind revision 1's function checks, in the same
+chain of the first phase, come the grade's lock, design and bench checks at three threads, its synthesis, floorplan
+and placement at eight threads, and then its clock tree and routing beside its early check at two threads. Its ECO
+stage, views, sign-off run and own checks run in ``make signoff`` only. The parts, measured alone in the working
+build while other runs shared the machine:
+
+===================================  =======  ===========
+Step                                 Threads  Time (s)
+===================================  =======  ===========
+function checks (lock, design,       3        128
+bench)
+synthesis to placement               8        about 450
+clock tree, global and detailed      8        about 560
+routing
+early check                          2        1,692
+===================================  =======  ===========
+
+Revision 1's function run ends about 500 s into the first phase, so the grade's flow ends about 1,700 s in and its
+early check about 2,800 s in, against 1,948 s for the ``iex`` flow. While they overlap, the first phase asks for about 20 threads, so the steps slow one another. The grade's early
+check then sets the first phase, near 2,800 s, and we expect CI near 68 minutes on this machine and near 57 on the CI
+machine, by the ratio of the last two runs there and here (2,712 against 3,228 s). The early check's 1,692 s were
+measured while the release 2.0 run shared the machine. No CI run with the grade had ended when this record was
+written, so these are estimates from the parts.
+
 What stays open
 ---------------
 
