@@ -5,8 +5,80 @@ Release sign-off runs
 The release run is ``make signoff`` on a clean checkout of the release commit, with an empty ``build/``. It
 synthesizes the RTL, runs every stage to the GDS and the hand-off views at four threads, runs the whole sign-off
 with ``--record``, and then the project's own checks: the layout checks, equivalence, scan shift, four-state reset,
-the clock tree and the read-back of the views. From release 1.2 on it does the same for revision 1 behind its ECO.
+the clock tree and the read-back of the views. From release 1.2 on it does the same for revision 1 behind its ECO,
+and from release 2.0 on for the speed grade iex_1250, in a chain of its own beside the other two.
 Release 1.1 took three such runs and release 1.0 five.
+
+Release 2.0
+===========
+
+Release 2.0 is the speed grade iex_1250, revision 1 at 800 ps (``grade.rst``). Its release run signs off three
+names: ``iex`` (release 1.1's layout), ``iex_rev1`` (release 1.2) and ``iex_1250``.
+
+Run of commit d408833
+---------------------
+
+``make signoff`` ran once on a clean checkout of d408833 with an empty ``build/`` and an empty home folder, as one
+command. It built release 1.1's layout and revision 1's ECO at four threads in one chain, and the grade's layout at
+eight threads in a second chain beside it. Each sign-off run started once its layout's views were complete, at four
+threads, holding one of two slots, so that at most two ran at once. The grade's run took the first slot, the
+``iex`` run the second, and the ``iex_rev1`` run waited for the grade's run to end. Each chain then ran its layouts'
+own checks, and last the grade's abstract was compared with release 1.2's. The steps and their times, from
+``build/release``:
+
+==================  =====  ========  ===============================================
+Step                Exit   Time (s)  Content
+==================  =====  ========  ===============================================
+iex_1250_layout     0         1,686  grade's flow to views, eight threads
+iex_layouts         0         2,552  release 1.1's flow, revision 1's ECO, both views
+iex_1250_signoff    0         4,711  grade's sign-off run
+iex_signoff         0         4,691  release 1.1's sign-off run
+iex_rev1_signoff    0         8,254  revision 1's sign-off run, after a wait for a slot
+iex_1250_checks     0         1,202  grade's own checks
+iex_checks          0           832  release 1.1's own checks
+iex_rev1_checks     0         1,271  revision 1's own checks
+==================  =====  ========  ===============================================
+
+The whole run took 12,910 s (3 h 35 min) and ended with exit 0. Each sign-off run ended with::
+
+    SIGNOFF PASS iex_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS iex: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS iex_rev1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The final DEF of release 1.1's layout has sha256 ``198aff52...7a67153``, and revision 1's ``d275f283...c45549``, as in the release 1.2 run. The
+grade's final DEF has sha256 ``fa92d539bb110250...``, the grade run's (``grade.rst``), and its GDS differs from that run's
+only in 2,064 bytes of date records (KLayout's layout comparison found the content equal, a one-off check that the
+repository does not keep). ``runs/signoff.csv`` was written by the
+three runs' ``--record`` and holds all three names. The grade's abstract comparison printed ``outline, pins and
+supply shapes equal`` (186.246 by 125.82 um, 1,109 pins, 34 supply shapes). Every own check passed on each of the
+three layouts.
+
+Worst slack of the grade in each mode and corner, from the ``iex_1250`` run's ``slack`` check, in ps:
+
+=====  ======  ==========  ========
+Mode   Corner  Setup       Hold
+=====  ======  ==========  ========
+func   SS      +9.4        +31.4
+func   TT      +119.4      +18.0
+func   FF      +172.0      +7.6
+shift  SS      +1,907.3    +31.4
+shift  TT      +2,009.4    +18.0
+shift  FF      +2,062.0    +7.6
+=====  ======  ==========  ========
+
+Standard-cell power of the grade is 26.53 mW (goal at most 28.0) and 96.60 mW with the macros, the IR drop 1.12% on
+VDD and 1.36% on VSS, and DRC found no violation in its 50 windows (74,841 stock markers). Power and SLVT by class
+are in ``grade.rst``.
+
+Memory. The grade's and release 1.1's sign-off runs together, with DRC draws of the working build beside them, took
+the machine to 45.7 of its 47 GB at 17:34 UTC, so the slots stay at two.
+
+What was not run
+----------------
+
+* DRC beyond the sign-off draw on the grade's GDS ran in the working build on the same layout (``grade.rst``), not
+  in the release run.
+* No CI run with the grade's steps had ended before this record.
 
 Release 1.2
 ===========

@@ -16,6 +16,23 @@ iex,setup_slack_ns,0.007423
 iex,synth_cells,69916
 iex,timed_endpoints,39724
 iex,wire_length_um,1.03512e+06
+iex_1250,bench_dependent_adds_per_cycle,1
+iex_1250,bench_issue_to_result_cycles,7
+iex_1250,bench_ops_per_lane_cycle,1
+iex_1250,cell_area_um2,12751.8
+iex_1250,core_area_um2,22104
+iex_1250,die_area_um2,23433.5
+iex_1250,excepted_endpoints,3776
+iex_1250,exceptions,22
+iex_1250,hold_slack_ns,0.007598
+iex_1250,logic_power_mw,26.5289
+iex_1250,max_delays_ns,5.8
+iex_1250,period_ns,0.8
+iex_1250,power_mw,96.6042
+iex_1250,setup_slack_ns,0.009368
+iex_1250,synth_cells,70810
+iex_1250,timed_endpoints,39724
+iex_1250,wire_length_um,1.0383e+06
 iex_rev1,bench_dependent_adds_per_cycle,1
 iex_rev1,bench_issue_to_result_cycles,7
 iex_rev1,bench_ops_per_lane_cycle,1
