@@ -98,6 +98,7 @@ $(BUILD)/place/iex_place.def: $(STAMP_DIR)/place.sha | $(WORKLOAD_VCD)
 	$(FLOW_MAKE) do-place
 	$(call save_stage,3_place,place)
 	$(call stage_timing,3_place,place)
+	$(call prune_results,2_*.odb 3_1_*.odb 3_2_*.odb 3_3_*.odb 3_4_*.odb 3_5_*.odb)
 
 # Clock tree, with setup and hold repair at both corners on the constraints read again
 cts: $(BUILD)/cts/iex_cts.def
@@ -107,6 +108,7 @@ $(BUILD)/cts/iex_cts.def: $(STAMP_DIR)/cts.sha | $(WORKLOAD_VCD)
 	$(FLOW_MAKE) do-cts
 	$(call save_stage,4_cts,cts)
 	$(call stage_timing,4_cts,cts)
+	$(call prune_results,3_place.odb 4_1_cts.odb)
 
 # Global routing with repair on its parasitics, detailed routing and filler cells
 route: $(BUILD)/route/iex_route.def
@@ -116,6 +118,7 @@ $(BUILD)/route/iex_route.def: $(STAMP_DIR)/route.sha | $(WORKLOAD_VCD)
 	$(FLOW_MAKE) do-route
 	$(call save_stage,5_route,route)
 	$(call stage_timing,5_route,route)
+	$(call prune_results,4_cts.odb 5_1_grt.odb 5_2_route.odb 5_3_fillcell.odb route.guide)
 
 # Repair on extracted parasitics of the routed layout, then routing of what changed
 eco: $(BUILD)/eco/iex_eco.def
@@ -127,6 +130,7 @@ $(BUILD)/eco/iex_eco.def: $(STAMP_DIR)/eco.sha | $(WORKLOAD_VCD)
 	cp $(FLOW_RESULTS)/5_eco.sdc $(BUILD)/eco/iex_eco.sdc
 	mv $(FLOW_RESULTS)/5_eco.def $@
 	cat $(REPORT_DIR)/eco.rpt
+	$(call prune_results,5_route.odb)
 
 # Final database, DEF, netlist and parasitics, with timing at both corners
 final: $(BUILD)/final/iex_final.def
@@ -147,6 +151,7 @@ $(BUILD)/final/iex_final.def: $(STAMP_DIR)/final.sha
 	cp $(FLOW_RESULTS)/6_final.v $(BUILD)/final/iex_final.v
 	cp $(FLOW_RESULTS)/6_final.def $@
 	grep -A3 '^mode' $(REPORT_DIR)/final_timing.rpt
+	$(call prune_results,5_eco.odb 5_eco.spef 6_1_fill.odb)
 
 # GDS, merged from the final DEF and the cell layouts
 gds: $(BUILD)/final/iex_final.gds
@@ -303,9 +308,16 @@ ci_step = $(call logged_step,$(CI_LOGS),$(1),$(2))
 # in its chain, so that they overlap the iex flow's later stages. The second phase holds the
 # routed layout's checks (NUM_CORES, SLACK_CORES, ROUTING_CORES). The flows set when the second
 # phase starts, and the routing check, the longest step of the second, when it ends.
+# CI deletes what no later step reads, the stages' own databases as each is saved and, between
+# the phases, the speed grade's flow folder and the early checks' folders, and prints the build's
+# size after each phase.
+ci: export PRUNE_FLOW = 1
 ci:
 	$(MAKE) -j 3 ci-function ci-function-rev1 ci-flow
+	rm -rf build/$(GRADE)/orfs build/signoff/ci_early build/signoff/ci_grade_early
+	@du -sh build/
 	$(MAKE) -j 3 ci-layout
+	@du -sh build/
 
 ci-function:
 	$(call ci_step,function,$(CI_FUNCTION))
@@ -416,6 +428,12 @@ define save_stage
 	$(FLOW_MAKE) $(1).odb.def
 	mv $(FLOW_RESULTS)/$(1).odb.def $(BUILD)/$(2)/iex_$(2).def
 endef
+
+# Stage databases that no later stage reads
+# With PRUNE_FLOW = 1, as CI sets it, each stage deletes them once it is saved, since a CI run
+# that built two layouts side by side ran out of disk. A build that may restart from an earlier
+# stage keeps them, as the stages read the flow's own copies.
+prune_results = $(if $(filter 1,$(PRUNE_FLOW)),cd $(FLOW_RESULTS) && rm -f $(1))
 
 # Timing of a saved stage at SS in the functional mode
 define stage_timing
