@@ -95,6 +95,7 @@ place: $(BUILD)/place/iex_place.def
 
 $(BUILD)/place/iex_place.def: $(STAMP_DIR)/place.sha | $(WORKLOAD_VCD)
 	mkdir -p $(@D) $(REPORT_DIR)
+	$(call restore_input,2_floorplan.odb,floorplan)
 	$(FLOW_MAKE) do-place
 	$(call save_stage,3_place,place)
 	$(call stage_timing,3_place,place)
@@ -105,6 +106,7 @@ cts: $(BUILD)/cts/iex_cts.def
 
 $(BUILD)/cts/iex_cts.def: $(STAMP_DIR)/cts.sha | $(WORKLOAD_VCD)
 	mkdir -p $(@D) $(REPORT_DIR)
+	$(call restore_input,3_place.odb,place)
 	$(FLOW_MAKE) do-cts
 	$(call save_stage,4_cts,cts)
 	$(call stage_timing,4_cts,cts)
@@ -115,6 +117,7 @@ route: $(BUILD)/route/iex_route.def
 
 $(BUILD)/route/iex_route.def: $(STAMP_DIR)/route.sha | $(WORKLOAD_VCD)
 	mkdir -p $(@D) $(REPORT_DIR)
+	$(call restore_input,4_cts.odb,cts)
 	$(FLOW_MAKE) do-route
 	$(call save_stage,5_route,route)
 	$(call stage_timing,5_route,route)
@@ -125,6 +128,7 @@ eco: $(BUILD)/eco/iex_eco.def
 
 $(BUILD)/eco/iex_eco.def: $(STAMP_DIR)/eco.sha | $(WORKLOAD_VCD)
 	mkdir -p $(@D) $(REPORT_DIR)
+	$(call restore_input,5_route.odb,route)
 	$(call LAYOUT_RUN,flow/eco.tcl) REPORT=$(CURDIR)/$(REPORT_DIR)/eco.rpt ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)"
 	cp $(FLOW_RESULTS)/5_eco.odb $(BUILD)/eco/iex_eco.odb
 	cp $(FLOW_RESULTS)/5_eco.sdc $(BUILD)/eco/iex_eco.sdc
@@ -137,6 +141,7 @@ final: $(BUILD)/final/iex_final.def
 
 $(BUILD)/final/iex_final.def: $(STAMP_DIR)/final.sha
 	mkdir -p $(@D) $(REPORT_DIR)
+	$(call restore_input,5_eco.odb,eco)
 	cp $(FLOW_RESULTS)/5_eco.odb $(FLOW_RESULTS)/6_1_fill.odb
 	cp $(FLOW_RESULTS)/5_eco.sdc $(FLOW_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/5_eco.sdc $(FLOW_RESULTS)/6_final.sdc
@@ -431,9 +436,10 @@ endef
 
 # Stage databases that no later stage reads
 # With PRUNE_FLOW = 1, as CI sets it, each stage deletes them once it is saved, since a CI run
-# that built two layouts side by side ran out of disk. A build that may restart from an earlier
-# stage keeps them, as the stages read the flow's own copies.
+# that built two layouts side by side ran out of disk. A stage that restarts later takes its
+# input from the saved copy of the stage before.
 prune_results = $(if $(filter 1,$(PRUNE_FLOW)),cd $(FLOW_RESULTS) && rm -f $(1))
+restore_input = test -f $(FLOW_RESULTS)/$(1) || cp $(BUILD)/$(2)/iex_$(2).odb $(FLOW_RESULTS)/$(1)
 
 # Timing of a saved stage at SS in the functional mode
 define stage_timing
