@@ -58,5 +58,7 @@ Run                       Commit      Stage        WNS     TNS    Hold    Short 
 ``eco.rst`` upsized       b031fae*    ECO          -3.5    -32.9  +8.1    0         0      n/a
 ``ci.rst`` 1.0 rebuild    9c28270     sign-off     +28.3   0      +9.5    n/a       0      n/a
 ``ci.rst`` CI run         bc8481b     sign-off     +7.4    0      +7.7    n/a       0      12,650
+``ci.rst`` disk           1e57864     sign-off     +7.4    0      +7.7    n/a       0      12,650
+``ci.rst`` pruned         b4e231d     sign-off     +7.4    0      +7.7    n/a       0      12,650
 ``grade.rst`` grade run    8506964*    sign-off     +9.4    0      +7.6    0         0      12,752
 ========================  ==========  ===========  ======  =====  ======  ========  =====  ==========

@@ -124,14 +124,76 @@ early check about 2,800 s in, against 1,948 s for the ``iex`` flow. While they o
 check then sets the first phase, near 2,800 s, and we expect CI near 68 minutes on this machine and near 57 on the CI
 machine, by the ratio of the last two runs there and here (2,712 against 3,228 s). The early check's 1,692 s were
 measured while the release 2.0 run shared the machine. No CI run with the grade had ended when this record was
-written, so these are estimates from the parts.
+written, so these are estimates from the parts. The first measured CI runs with the grade, below, took
+28 minutes on this machine.
+
+Disk
+----
+
+The first CI run with the grade (1e57864) failed after 2,576 s on the CI machine. The ECO stage of ``iex`` could not
+write its parasitics, and the grade's global routing stopped at the same time::
+
+    [ERROR RCX-0171] cannot write .../build/iex/orfs/results/asap7/iex/base/5_eco.spef: No space left on device (os error 28)
+    final: exit 2 after 742 s
+    grade_route: exit 2 after 500 s
+
+Every flow stage kept its sub-steps' databases in the flow's results folder and a copy of its own in the stage
+folder, so each layout built to the ECO held about 4.6 GB, and the two layouts side by side twice that. We ran
+``.ci/run`` on a clean clone of 1e57864 here with an empty home folder and sampled the disk every 20 s. It passed
+in 28 min 58 s with a peak of 9.3 GB over the start. The largest files were the routed stages' databases (230 to
+260 MB each, six of them in each layout), the DEF copies (150 to 160 MB) and the parasitics of the sign-off slack
+run (three of 264 MB).
+
+With ``PRUNE_FLOW = 1``, which ``make ci`` sets, each stage now deletes the flow's databases that no later stage
+reads once it is saved: the sub-steps of floorplan, placement, clock tree and routing, the route guide, and the
+stage before's output once the next stage has read it. Between the phases CI deletes the grade's flow folder and
+the early checks' folders, whose verdicts are printed by then, and it prints the build's size after each phase
+and the free disk at its start and end. The saved stage copies stay, since the stamps hash them, and a stage
+that is run again takes its input from the saved copy of the stage before when the flow's copy is gone. We
+checked that on the pruned build below: with the ECO stage's stamp deleted, ``make eco`` restored
+``5_route.odb`` from ``build/iex/route`` and wrote the same DEF (198aff52...).
+
+A clean clone of b4e231d, run the same way, passed in 28 min 5 s:
+
+=============================  ============  ============
+Figure                         1e57864       b4e231d
+=============================  ============  ============
+peak disk over the start       9.3 GB        5.2 GB
+build after the first phase    not printed   3.4 GB
+build at the end               not printed   5.3 GB
+wall time                      28 min 58 s   28 min 5 s
+setup SS, hold FF slack (ps)   +7.4, +7.7    +7.4, +7.7
+=============================  ============  ============
+
+The first phase now peaks at 4.1 GB, and the second adds the sign-off runs' own folders (1.9 GB, of which 0.8 GB
+is the slack run's parasitics). Each step took the times below in the b4e231d run. This machine ran the same steps
+two to three times faster than in the bc8481b run above (place 197 against 472 s, routing 475 against 1,277 s), so
+these times depend on the host, and the CI machine's free disk is not known.
+
+==================  =======  =====
+Step                Threads  Time
+==================  =======  =====
+function            4        183
+function_rev1       3        230
+function_grade      3        20
+place               4        197
+grade_place         8        208
+early               4        483
+grade_route         8        250
+final               4        647
+grade_early         2        750
+routing             4        475
+slack               6        370
+check_layout        4        74
+equivalence         4        27
+layout              4        58
+==================  =======  =====
 
 What stays open
 ---------------
 
-* The specification's aim of 30 minutes is not met. CI takes about 54 minutes on this machine. The flow takes 29
-  to 32 minutes at four threads and the routing check 21, and neither can be shortened without another layout or
-  fewer checks.
+* The specification's aim of 30 minutes is met on this machine (28 minutes), but the CI machine has run the same
+  steps slower (45 minutes for bc8481b there), and no CI run of b4e231d or later has been timed there yet.
+* The CI machine's free disk is not known. CI now prints it at its start and end.
 * The time of release 1.0's CI parts on the tools of its day is not known, so the growth of the sign-off steps
   is measured only on today's tools.
-* No clean CI run of bc8481b on the CI machine has been timed yet.
