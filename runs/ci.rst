@@ -151,7 +151,8 @@ the early checks' folders, whose verdicts are printed by then, and it prints the
 and the free disk at its start and end. The saved stage copies stay, since the stamps hash them, and a stage
 that is run again takes its input from the saved copy of the stage before when the flow's copy is gone. We
 checked that on the pruned build below: with the ECO stage's stamp deleted, ``make eco`` restored
-``5_route.odb`` from ``build/iex/route`` and wrote the same DEF (198aff52...).
+``5_route.odb`` from ``build/iex/route`` and wrote the same DEF (198aff52...). A clean clone of 9f019c3, which
+holds that restore, then passed CI in 28 min 25 s with a peak of 5.4 GB.
 
 A clean clone of b4e231d, run the same way, passed in 28 min 5 s:
 
