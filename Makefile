@@ -20,7 +20,7 @@ include tools/flow.mk
 include tools/checks.mk
 
 .PHONY: synth floorplan place cts route eco final gds views early clean FORCE \
-        check-layout check-layout-cases ci signoff picture
+        check-layout check-layout-cases ci signoff picture drc-clip
 
 # Content stamps
 # Each stage depends on a stamp that holds a hash of its inputs' contents and settings. The
@@ -214,6 +214,18 @@ picture: $(BUILD)/final/iex_final.def
 	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/pictures/iex_final.png PICTURE_RESOLUTION=0.05 \
 	  PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -no_init flow/picture.tcl
 	convert $(BUILD)/pictures/iex_final.png -resize 640x640 -colors 64 runs/$(PICTURE_NAME).png
+
+# The kit's deck on the macro row alone
+# The sign-off draws seldom reach the windows over the macro row, so this clip run stands beside
+# them. It is not part of sign-off, and its markers at the clip's cut edges come from cut shapes.
+DRC_CLIP = $(BUILD)/drc_clip
+
+drc-clip: $(BUILD)/final/iex_final.gds
+	mkdir -p $(DRC_CLIP)
+	$(PYTHON) scripts/drc/macro_row.py clip $< $(DRC_CLIP)/macro_row.gds
+	klayout -b -r $(PLATFORM_DIR)/drc/asap7.lydrc -rd in_gds=$(CURDIR)/$(DRC_CLIP)/macro_row.gds \
+	  -rd report_file=$(CURDIR)/$(DRC_CLIP)/macro_row.lyrdb > $(DRC_CLIP)/deck.log
+	$(PYTHON) scripts/drc/macro_row.py markers $(DRC_CLIP)/macro_row.lyrdb
 
 # Revision 1: patched sources, synthesis and the ECO on the release layout
 include tools/eco.mk
