@@ -86,20 +86,20 @@ Power and SLVT by class
 Standard-cell power at TT on the workload run, in mW, from sign-off's instance table (``scripts/power/classes.py``),
 with each class's SLVT share:
 
-========================  ==============  ==============  ==========  ==========
-Class                     Release 1.2 run Grade run       SLVT, 1.2   SLVT, grade
-========================  ==============  ==============  ==========  ==========
-registers                 7.737           8.130           0.1%        0.2%
-logic from synthesis      6.675           7.109           1.4%        3.0%
-setup-repair buffers      5.123           5.587           0.7%        1.0%
-clock tree buffers        4.031           4.143           0.0%        0.0%
-hold buffers              0.896           0.868           0.1%        0.3%
-port buffers              0.431           0.490           0.0%        0.1%
-clock gates               0.168           0.179           0.0%        0.0%
-revision 1 cones          0.035           none            12.9%       none
-other                     0.029           0.024
-standard cells            25.123          26.529          1.5%        2.2%
-========================  ==============  ==============  ==========  ==========
+========================  ================  ==============  ===========  ===========
+Class                     Release 1.2 run   Grade run       SLVT, 1.2    SLVT, grade
+========================  ================  ==============  ===========  ===========
+registers                 7.737             8.130           0.1%         0.2%
+logic from synthesis      6.675             7.109           1.4%         3.0%
+setup-repair buffers      5.123             5.587           0.7%         1.0%
+clock tree buffers        4.031             4.143           0.0%         0.0%
+hold buffers              0.896             0.868           0.1%         0.3%
+port buffers              0.431             0.490           0.0%         0.1%
+clock gates               0.168             0.179           0.0%         0.0%
+revision 1 cones          0.035             none            12.9%        none
+other                     0.029             0.024
+standard cells            25.123            26.529          1.5%         2.2%
+========================  ================  ==============  ===========  ===========
 
 The release 1.2 column is revision 1's ECO layout, whose cones are their own class. In the grade those cells are
 synthesized with the rest and count as logic. The grade draws 5.6% more than release 1.2, where the clock alone
@@ -137,6 +137,76 @@ macro row: (8, 10), (8, 11), (9, 10), (10, 10),
 macros' own area and the north edge above them. The macros have no layout of their own, so the deck sees only the
 block's wires, vias and grid straps there.
 
+Further draws and the clip run
+------------------------------
+
+A later session drew more windows on the same GDS, rebuilt from a clean build folder with ``make grade-gds`` (final
+DEF fa92d539bb110250..., as in the release run). We ran 21 more whole draws at three threads, four or eight at once,
+each 700 to 1,490 s. Seeds 2 to 5 came first, then the seeds that had held macro-row windows in release 1.2's
+draws, then four chosen by probes of seeds 24 to 57 (each started, its 50 clips listed by
+``scripts/drc/windows.py``, then stopped) for the last windows off the macro row. Probes of seeds 1, 6, 10, 16 and
+17 gave the same macro-row windows as those seeds' whole draws above, so a seed's windows are its own. They are not
+release 1.2's for the same seed, though they overlap.
+
+=========  ======  ==========  =============  ===========================================
+Draw       Result  Violations  Stock markers  Macro-row windows new to the grade
+=========  ======  ==========  =============  ===========================================
+seed 2     pass    0           75,754         none
+seed 3     pass    0           74,416         none
+seed 4     pass    0           75,615         none
+seed 5     pass    0           75,213         (12, 12)
+seed 11    pass    0           73,965         (18, 10)
+seed 12    pass    0           71,517         (13, 12)
+seed 14    pass    0           74,928         none
+seed 18    pass    0           75,728         (9, 12)
+seed 19    pass    0           75,657         (16, 10), (17, 10)
+seed 20    pass    0           74,621         (15, 12)
+seed 22    pass    0           74,739         (15, 10)
+seed 23    pass    0           73,261         none
+seed 29    pass    0           76,397         (11, 10), (12, 10), (15, 11)
+seed 33    pass    0           72,678         (9, 11), (11, 12), (17, 12)
+seed 38    pass    0           71,773         (14, 12)
+seed 53    pass    0           72,307         none
+seed 58    pass    0           73,347         (11, 11)
+seed 26    pass    0           74,933         none
+seed 35    pass    0           76,766         (8, 12)
+seed 42    pass    0           77,728         none
+seed 43    pass    0           74,261         none
+=========  ======  ==========  =============  ===========================================
+
+Every draw passed with no violation. With the five seeded draws above, the 26 seeded draws cover 239 of the 247
+windows (the sign-off run's own draw was not listed and is left out of the count), and 25 of the 33 over the macro
+row. Seeds 26, 42 and 43 were run for (14, 1), (16, 8), (18, 7), (0, 0) and (18, 9). No draw reached eight windows, all
+over the upper macro row: (10, 11), (12, 11), (14, 11), (16, 11), (18, 11), (10, 12), (16, 12) and (18, 12).
+
+The clip run gives the rest of the macro row the kit's deck as the flow installs it, as release 1.2 did for its seven
+undrawn windows. ``make grade-drc-clip`` clips the GDS to x 77.0 to 186.246 um and y 95.5 to 125.82 um, which holds
+all 33 macro-row windows whole with more than 1 um to spare at the cut edges, flattens it and runs the deck on it
+(946 s at the deck's eight threads). ``scripts/drc/macro_row.py markers`` then counts the markers by rule, apart
+from those within 1 um of the west and south cut edges::
+
+    rule                       inside  at edges
+    V7.M8.AUX.2                 13692       700
+    V5.M6.AUX.2                  6896       490
+    V4.M5.AUX.2                  4792       320
+    V6.M7.AUX.2                  4424         0
+    LIG.LISD.S.7                 2306        14
+    V2.M3.AUX.2                  1076       160
+    LIG.S.4-5                     719        51
+    M1.S.2                        707        88
+    V0.S.1                        593         3
+    M4.S.5                        530       138
+    M5.S.5                        454        70
+    M4.S.3                         12         2
+    M4.S.4                          8         2
+    total                       36209      6985
+
+Away from the cut edges every marker lies in the 13 rules above, all of them among the 15 that stock blocks break
+and the sign-off check counts without judging. At the cut edges 59 further rules fire on the cut shapes (widths,
+areas, enclosures). Two of the deck's outputs have no usable name (``M1.S.2`` is written with a blank name and
+``LIG.LISD.S.7`` with its name twice and its description in the name), so the script takes the rule from the
+description there. This run stands beside the sign-off check and is not part of it.
+
 What was not run
 ----------------
 
@@ -144,5 +214,6 @@ What was not run
   at FF of +7.6 ps on one seed.
 * The grade's flow through routing and its early check are in CI, but no CI run of them had finished when this
   record was written. Its early check passed alone in the working build (1,692 s at two threads).
-* 25 of the 33 DRC windows over the macro row were never drawn (above).
+* Eight of the 33 DRC windows over the macro row were never drawn in 27 sign-off draws. They have only the clip run
+  of the kit's deck (above).
 * Glitch power is not counted, and the macros' power is an estimate, as in release 1.2.
