@@ -152,7 +152,7 @@ and the free disk at its start and end. The saved stage copies stay, since the s
 that is run again takes its input from the saved copy of the stage before when the flow's copy is gone. We
 checked that on the pruned build below: with the ECO stage's stamp deleted, ``make eco`` restored
 ``5_route.odb`` from ``build/iex/route`` and wrote the same DEF (198aff52...). A clean clone of 9f019c3, which
-holds that restore, then passed CI in 28 min 25 s with a peak of 5.4 GB.
+holds that restore, then passed CI in 28 min 25 s with a peak of 5.4 GB, and d152a3e in 25 min 37 s with 5.5 GB.
 
 A clean clone of b4e231d, run the same way, passed in 28 min 5 s:
 
