@@ -594,7 +594,7 @@ register on their way to the counters. The table gives the ``clk`` edge at which
      - *n*\ +2
    * - 3\ ``L``\ +1 (16)
      - cycles
-     - every cycle out of core reset, first counted at E3
+     - every cycle out of core reset, first counted at E2
 
 *k* runs from 0 to ``L``-1, and E2 is the edge defined under Resets. Counters are 48 bits wide. A core reset
 clears them, and an APB reset does not. At 2^48-1 a counter of revision 0 wraps and one of revision 1 stops, as
@@ -607,7 +607,8 @@ A 48-bit value is read and written in two halves, and the order matters:
 * A high-half read returns bits [47:32] of the read register, from the last low-half read of whichever counter,
   with no crossing. Low half first, then high half, gives one consistent 48-bit value. A high half read first
   returns the upper bits of the previous low-half read (0 after an APB reset).
-* A low-half write stores ``apb_pwdata`` in a staging register, with no crossing and no change to any counter.
+* A low-half write of any counter stores ``apb_pwdata`` in the one staging register that all counters share, with
+  no crossing and no change to any counter.
 * A high-half write of counter *n* presets counter *n* to ``{apb_pwdata[15:0], staging}`` at one ``clk`` edge.
   Low half first, then high half, gives one consistent preset. A high-half write alone uses whatever the staging
   register holds (0 after an APB reset), so a high-half write that an APB reset abandons and the requester then
@@ -688,8 +689,9 @@ Lane enables
 A lane enable is a power control, and software changes it only while the scheduler keeps that lane idle. Each
 CONTROL bit crosses into ``clk`` through its own synchronizer, so two bits changed by one write may reach the core
 in different cycles. A change of CONTROL reaches the lane within three ``clk`` cycles of the CONTROL register's
-update, and STATUS shows it within three ``pclk`` cycles after that. A disabled lane drops dispatch and issue
-requests. Operations accepted before the enable fell complete normally, and the lane's clocks then stop.
+update at the end of the write's cycle 3, and STATUS shows it within three ``pclk`` cycles after that. A disabled
+lane drops dispatch and issue requests. Operations accepted before the enable fell complete normally, and the lane's
+clocks then stop. A disabled lane keeps its payload entries.
 
 To disable lane *k*, software:
 
@@ -718,17 +720,18 @@ clock. After power-up, both resets are applied before the block is used. Until t
 enables in the core are unknown, and a core reset still clears every lane.
 
 Let E0 be the first ``clk`` edge at which ``rst_n`` is sampled high after a reset. The core leaves reset after edge
-E1, and the first dispatch, issue and load accepted are those in the cycle that ends at edge E2. The first result
-of such an issue appears seven cycles later. Likewise, let Q0 be the first ``pclk`` edge at which ``presetn`` is
+E1, and the first dispatch, issue and load accepted are those in the cycle that ends at edge E2. The first result of
+such an issue appears seven cycles later. Likewise, let Q0 be the first ``pclk`` edge at which ``presetn`` is
 sampled high. The APB block leaves reset after edge Q1 and first sees a registered access in the cycle after edge
 Q2, so an access whose access phase is on the pins in the cycle ending at Q2, or one already waiting since an
-earlier cycle, ends with ``apb_pready`` high in the cycle after edge Q3, or after edge Q7 if it crosses into the
-``clk`` domain. An access that was waiting when reset ended is served exactly once.
+earlier cycle, ends with ``apb_pready`` high in the cycle after edge Q3, or after edge Q7 or Q8 if it crosses into
+the ``clk`` domain. An access that was waiting when reset ended is served exactly once.
 
-When ``rst_n`` is first sampled low at edge A0, requests up to the cycle ending at A1 are still accepted. From
-edge A2 the core is in reset, every operation that has not yet reached the result port is discarded, and the
-``result_*`` outputs are 0. ``presetn`` acts in the same way on ``pclk``, and an access in progress is abandoned
-without ``apb_pready``.
+When ``rst_n`` is first sampled low at edge A0, requests up to the cycle ending at A1 are still accepted. From edge
+A2 the core is in reset, every operation that has not yet reached the result port is discarded, and the ``result_*``
+outputs are 0. ``presetn`` acts in the same way on ``pclk``, and an access in progress is abandoned without
+``apb_pready``. An access of the first kind that the APB block first sees in the cycle ending at A1 is still served,
+so a CONTROL write then takes effect until the reset returns CONTROL to all ones.
 
 .. list-table::
    :header-rows: 1
