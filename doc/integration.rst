@@ -106,6 +106,12 @@ The block is a rectangle of 186.246 x 125.820 um (23,433.5 um2), with its origin
 area inside it is 181.926 x 121.500 um, 2.16 um in from each edge. We read the abstract and the GDS only in R0,
 which puts the clock entry at the south-west corner and the payload macros at the north-east.
 
+The outline is 1.480 times as wide as it is tall, not the 1.5 that the specification asks. The core is 1.497:1, and
+the pin margin on all four sides lowers the die's ratio. Both parts keep this outline, since revision 1 is an ECO on
+release 1.1's layout and the speed grade shares its pins. The miss stands open in the floorplan check
+(``floorplan_die_ratio`` in ``signoff/pending``). A 1.5:1 die of whole rows and sites within the same area would be
+187.110 x 124.740 um.
+
 The abstract obstructs M1 to M9 over the whole outline, so the top routes no wire across the block, and signals
 reach it only at its pins. Nothing of the block lies outside the outline.
 

@@ -66,16 +66,54 @@ proc check_settings {} {
 }
 
 # Outline
+# The die is 1.5 times as wide as tall within one site's width. A row of signoff/pending under
+# the key floorplan_die_ratio leaves a miss of the die's ratio open, and fails the check once
+# the die meets the ratio, so that the row is removed.
+
+set ::die_ratio_key floorplan_die_ratio
+
+proc pending_reason {key} {
+  set path [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+  if {![file exists $path]} {
+    return ""
+  }
+  set file [open $path]
+  set reason ""
+  foreach line [split [read $file] \n] {
+    if {[lindex [split [string trim $line]] 0] eq $key} {
+      set reason [string trim [string range [string trim $line] [string length $key] end]]
+    }
+  }
+  close $file
+  return $reason
+}
 
 proc check_outline {block} {
+  set violations {}
   set core [$block getCoreArea]
   set ratio [expr {double([$core dx]) / [$core dy]}]
   puts [format "core %.3f x %.3f um, %.3f times as wide as tall" \
     [microns $block [$core dx]] [microns $block [$core dy]] $ratio]
   if {abs($ratio - 1.5) > 0.02} {
-    return [list [format "the core is %.3f times as wide as tall, not 1.5" $ratio]]
+    lappend violations [format "the core is %.3f times as wide as tall, not 1.5" $ratio]
   }
-  return {}
+
+  set die [$block getDieArea]
+  set die_ratio [expr {double([$die dx]) / [$die dy]}]
+  set die_text [format "the die is %.3f x %.3f um, %.3f times as wide as tall" \
+    [microns $block [$die dx]] [microns $block [$die dy]] $die_ratio]
+  puts $die_text
+  set reason [pending_reason $::die_ratio_key]
+  if {abs($die_ratio - 1.5) > 0.001} {
+    if {$reason eq ""} {
+      lappend violations "$die_text, not 1.5"
+    } else {
+      puts "OPEN $::die_ratio_key: $die_text, not 1.5, as signoff/pending lists"
+    }
+  } elseif {$reason ne ""} {
+    lappend violations "signoff/pending lists $::die_ratio_key, but $die_text"
+  }
+  return $violations
 }
 
 # Macros: orientation, fixed, and a keep-out of the halo around each

@@ -79,7 +79,7 @@ foreach line [split [read $file] \n] {
   }
   set ::env(CHECK_DEF) $def
   set ::env(CHECK_CONFIG) $config
-  unset -nocomplain ::env(CHECK_UTILIZATION_MAX)
+  unset -nocomplain ::env(CHECK_UTILIZATION_MAX) ::env(CHECK_PENDING)
   foreach setting $settings {
     regexp {^([A-Z_]+)=(.*)$} $setting -> variable value
     set ::env($variable) $value
