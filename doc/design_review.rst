@@ -52,8 +52,9 @@ names are runs of the flow or the project's own checks.
        on the pulse.
      - serious
      - Only the APB reset, brought into ``clk``, resets the core side of the handshake and its hold register.
-       PSLVERR is decided once, at the start of the access, from the synchronized core reset status.
-     - ``+test=core_reset``, with the reset at each point of a counter read
+       PSLVERR is decided at the start of the access from the synchronized core reset status, and in revision 1
+       also when the core takes the request in reset, from the hold register's top bit.
+     - ``+test=core_reset``, with the reset at each point of a counter read, and ``+test=counter_reset``
    * - R6
      - A core reset clears the enable synchronizers. The first dispatch after the reset sees their reset value and
        is dropped, or a lane that software disabled accepts requests for two cycles.

@@ -468,12 +468,12 @@ Where requests meet on one address or resource, the outcome is:
    * - a request on a port while its domain is in reset
      - dropped
    * - an APB access to a counter while the core is in reset
-     - PSLVERR, decided once at the start of the access (see APB register block)
+     - PSLVERR, at the start of the access if STATUS[16] is 1, and otherwise when the core takes the request in
+       reset (see APB register block)
    * - a counter preset and an event counted at the same ``clk`` edge (see Counters)
      - the counter takes the preset value, and that event is lost
    * - a counter preset that reaches the core while the core is in reset
-     - the preset is lost and the counter is 0, and the access ends without PSLVERR if it started while STATUS[16]
-       was 0
+     - the preset has no effect, the counter is 0, and the access ends with PSLVERR
 
 A source that does not hold the operand gives what it holds. The EX1 register of an add-class operation, or of
 ADDW or SUBW, holds a pair whose sum modulo 2^64 is operand 1 after its shift or zero extension plus operand 2 after
@@ -508,9 +508,11 @@ Counting the setup cycle as cycle 1, with ``apb_penable`` high from cycle 2, ``a
 
    * - Access
      - Cycle
-   * - CONTROL, STATUS or CONFIG, counter high-half read, counter low-half write, and any access that fails
+   * - CONTROL, STATUS or CONFIG, counter high-half read, counter low-half write, and any access that fails at
+       its start
      - 4
-   * - counter low-half read, counter high-half write
+   * - counter low-half read, counter high-half write, including one that the core refuses because it took the
+       request in reset, which ends with PSLVERR
      - 8 or 9
 
 An access of the first kind has two wait states. One of the second kind crosses into the ``clk`` domain. Its
@@ -564,7 +566,9 @@ Counter *n* runs from 0 to 3\ ``L``\ +1 (0 to 16 for ``L`` = 5), so the counters
 * a counter number from 3\ ``L``\ +2 to 31 (0x188 to 0x1FC),
 * any other address outside the map,
 * a write to STATUS or CONFIG,
-* a counter access of either half, read or write, that starts while STATUS[16] is 1.
+* a counter access of either half, read or write, that starts while STATUS[16] is 1,
+* a counter low-half read or high-half write whose request the core takes while it is in reset. The read register
+  keeps its value.
 
 Counters
 ~~~~~~~~
@@ -760,10 +764,14 @@ so a CONTROL write then takes effect until the reset returns CONTROL to all ones
      - STATUS[16] reads 1, and CONTROL, STATUS and CONFIG accesses are served
      - operations continue, and lanes that software had disabled become enabled
 
-A core reset that meets a counter access has one of two outcomes. If STATUS[16] was 1 when the access started, it
-ends with PSLVERR. Otherwise it completes without error, and a read returns the 48 bits that counter *n* held at
-one ``clk`` edge, which is the count before the reset or 0, never a mix. A preset that meets the reset is lost, and
-the counter is 0.
+A core reset that meets a counter access has one of two outcomes. If STATUS[16] was 1 when the access started, or
+the core takes the access's request in reset (at one of the edges A2 to E1), it ends with PSLVERR and has no
+effect, and the read register keeps its value. Otherwise the core takes the request out of reset and the access
+completes without error: a read returns the 48 bits that counter *n* held at one ``clk`` edge, and a preset lands,
+until the reset clears the counter to 0. STATUS[16] shows a core reset two to three ``pclk`` cycles late and may not
+show a short one at all, so software that meets PSLVERR on a counter access retries it once the core is out of
+reset. In revision 0 only STATUS[16] at the start decides, and a preset whose request the core takes in reset is lost
+without PSLVERR.
 
 After either reset every output register is 0: ``result_valid``, ``result_write``, ``result_tag``,
 ``result_data``, ``result_rob``, ``result_taken``, ``apb_prdata``, ``apb_pready`` and ``apb_pslverr``. No output

@@ -252,9 +252,12 @@ The core side of the handshake, with its hold register, is reset only by the APB
 through its own synchronizer, never by ``rst_n``, so a core reset cannot tear a read in flight. While that reset
 holds the core side, it ignores requests, because the APB block can still raise one from an abandoned access in the
 ``pclk`` cycles before its own reset takes hold. A counter access that starts while the synchronized core reset
-status is high ends with PSLVERR, decided once at the start. A preset that reaches the core while it is in reset is
-lost, since the reset clears the counter, yet the access completes without error if it started before the status
-was seen.
+status is high ends with PSLVERR, decided at the start. That status is two to three ``pclk`` cycles late, so the core
+side also records, in one more bit of the hold register, whether the core was in reset when it took the request.
+The APB side reads that bit behind the synchronized acknowledge like the rest of the hold register, and ends such an
+access with PSLVERR, ``apb_prdata`` 0 and the read register unchanged. A refused preset has no effect, since the
+reset clears the counter, and no port accepts a transfer while the logic behind it is in reset. Revision 0 lacks
+the bit, and there a preset that reaches the core in reset is lost while the access completes without error.
 
 
 Clocks, resets and modes
@@ -568,7 +571,13 @@ Run                           Content
                               ``FIGURE ops_per_lane_cycle``, ``FIGURE dependent_adds_per_cycle`` and
                               ``FIGURE issue_to_result_cycles`` and gives the activity for power
 ``+test=random``              random operations, operands and source codes at legal distances
-``+test=core_reset``          core reset alone in mid-traffic, and at each point of a counter handshake
+``+test=core_reset``          core reset alone in mid-traffic, and at each point of a counter handshake. In
+                              revision 1 it then runs counter presets and low-half reads of an idle counter
+                              that start from 14 ``clk`` cycles before edge A2 of a long core reset to 16
+                              after it, and against two-cycle core resets with the request taken from two
+                              edges before A2 to two after E1, expecting PSLVERR wherever the core takes the
+                              request in reset and afterwards the count and the read register unchanged
+                              (``+test=counter_reset`` runs these trials alone)
 ``+test=apb_reset``           APB reset alone in mid-traffic, an access right after it ends, and resets of the
                               minimum two edges in each cycle of a counter preset and of a counter read; after
                               each reset of a preset, the high half written again alone presets ``{H, 0}``

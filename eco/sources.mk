@@ -3,7 +3,9 @@
 $(if $(value stamp),,$(error eco/sources.mk needs the stamp macro, so include it after the macro's definition))
 
 REV1_SOURCE_DIR = $(BUILD)/rev1/src
-REV1_PATCHES = eco/rev1_rtl.patch eco/rev1_model.patch eco/rev1_bench.patch
+# Revision 1's patches, then the fix that refuses a counter access taken by the core in reset, with its test
+REV1_PATCHES = eco/rev1_rtl.patch eco/rev1_model.patch eco/rev1_bench.patch eco/rev1_counter_reset_rtl.patch \
+               eco/rev1_counter_reset_bench.patch
 REV1_INPUTS := $(sort $(shell find rtl model tb -type f)) $(REV1_PATCHES) eco/sources.mk
 
 .PHONY: rev1-sources
@@ -18,7 +20,7 @@ $(REV1_SOURCE_DIR)/complete: $(STAMP_DIR)/rev1_sources.sha
 	rm -rf $(REV1_SOURCE_DIR)
 	mkdir -p $(REV1_SOURCE_DIR)
 	cp -r rtl model tb $(REV1_SOURCE_DIR)/
-	patch -d $(REV1_SOURCE_DIR) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < eco/rev1_rtl.patch
-	patch -d $(REV1_SOURCE_DIR) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < eco/rev1_model.patch
-	patch -d $(REV1_SOURCE_DIR) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < eco/rev1_bench.patch
+	for patch in $(REV1_PATCHES); do \
+	  patch -d $(REV1_SOURCE_DIR) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
 	touch $@
