@@ -7,8 +7,11 @@ REV1_RESULTS = $(FLOW_WORK)/results/asap7/iex/rev1
 
 # Registers that the patch assigns
 # The counters saturate, and the read data takes the revision in CONFIG[11:8], whose only bit
-# that is set is bit 8.
-REV1_ENDS = u_counters.g_counter[*].value[*]* u_apb.prdata_q[8]*
+# that is set is bit 8. The hold word gains a top bit, a new register, that marks a counter
+# request taken in reset, and such a request ends with PSLVERR, every read data bit 0 and the
+# read register unchanged.
+REV1_ENDS = u_counters.g_counter[*].value[*]* u_apb.prdata_q[8]* u_apb.prdata_q[*]* u_apb.pslverr_q* \
+  u_apb.read_high[*]* u_counters.hold_q[48]*
 
 # Target density of the new cells' placement, the global placer's default
 ECO_DENSITY = 0.7
@@ -16,13 +19,22 @@ ECO_DENSITY = 0.7
 # Half perimeter in um of a new net whose driver takes its strongest size before repair
 ECO_WIDE_SPAN = 12
 
+# Loads of a new net whose driver is placed amid them
+ECO_WIDE_LOADS = 24
+
+# Distance in um from a start net's start pins within which the new cells on that net stay
+ECO_START_REACH = 5
+
+# Setup slack in ps at SS below which a start net keeps its wires near the new cells
+ECO_KEEP_SLACK = 20
+
 .PHONY: rev1-synth rev1-patch rev1-eco rev1-final rev1-gds
 
 $(eval $(call stamp,rev1_synth,$(REV1_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk tools/eco.mk,NUM_LANES=$(NUM_LANES)))
 $(eval $(call stamp,rev1_patch,$(SYNTH_NETLIST) $(REV1_SYNTH_NETLIST) $(BUILD)/final/iex_final.v \
   scripts/eco/cone_patch.py eco/rev1.mk))
 $(eval $(call stamp,rev1_eco,$(BUILD)/final/iex_final.odb $(REV1)/eco/patch.tcl $(STAMP_DIR)/workload.sha \
-  $(FLOW_SETTINGS) tools/eco.mk eco/rev1.mk flow/eco_rev1.tcl scripts/eco/frozen_except.py \
+  $(FLOW_SETTINGS) tools/eco.mk eco/rev1.mk flow/eco_rev1.tcl flow/layout_plan.tcl scripts/eco/frozen_except.py \
   signoff/iex_rev1.except.toml $(FINAL_SCRIPTS)))
 $(eval $(call stamp,rev1_gds,$(REV1)/final/iex_final.def $(FLOW_SETTINGS)))
 
@@ -55,8 +67,10 @@ $(REV1)/final/iex_final.def: $(STAMP_DIR)/rev1_eco.sha | $(WORKLOAD_VCD)
 	cp $(BUILD)/final/iex_final.sdc $(REV1_RESULTS)/6_start.sdc
 	$(call REV1_LAYOUT_RUN,flow/eco_rev1.tcl) ECO_PATCH=$(CURDIR)/$(REV1)/eco/patch.tcl ECO_PREFIX=rev1 \
 	  REPORT=$(CURDIR)/$(REV1)/eco/eco.rpt ECO_EXCEPT=$(CURDIR)/$(REV1)/eco/except.txt \
+	  ECO_NEW_REGISTERS=$(CURDIR)/$(REV1)/eco/new_registers.txt \
 	  ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_DENSITY=$(ECO_DENSITY) \
-	  ECO_WIDE_SPAN=$(ECO_WIDE_SPAN)
+	  ECO_WIDE_SPAN=$(ECO_WIDE_SPAN) ECO_WIDE_LOADS=$(ECO_WIDE_LOADS) ECO_START_REACH=$(ECO_START_REACH) \
+	  ECO_KEEP_SLACK=$(ECO_KEEP_SLACK)
 	cp $(REV1_RESULTS)/6_1_fill.sdc $(REV1_RESULTS)/6_final.sdc
 	$(REV1_FLOW_MAKE) do-6_report
 	rm -f $(REV1)/eco/final_timing.rpt
@@ -68,9 +82,10 @@ $(REV1)/final/iex_final.def: $(STAMP_DIR)/rev1_eco.sha | $(WORKLOAD_VCD)
 	cp $(REV1_RESULTS)/6_final.sdc $(REV1)/final/iex_final.sdc
 	cp $(REV1_RESULTS)/6_final.v $(REV1)/final/iex_final.v
 	cp $(REV1_RESULTS)/6_final.def $@
-	python3 scripts/eco/frozen_except.py $(REV1)/eco/except.txt $(REV1)/eco/except.toml
+	python3 scripts/eco/frozen_except.py $(REV1)/eco/except.txt $(REV1)/eco/except.toml \
+	  --new-registers $(REV1)/eco/new_registers.txt
 	cmp $(REV1)/eco/except.toml signoff/iex_rev1.except.toml \
-	  || { echo "signoff/iex_rev1.except.toml differs from the cells that this ECO removed"; exit 1; }
+	  || { echo "signoff/iex_rev1.except.toml differs from the cells that this ECO removed and added"; exit 1; }
 	cat $(REV1)/eco/eco.rpt
 	grep -A3 '^mode' $(REV1)/eco/final_timing.rpt
 

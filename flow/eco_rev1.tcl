@@ -1,7 +1,8 @@
 # Revision 1 on the routed layout of release 1.1
 # The changed registers take their new fan-in cones from the synthesized netlist of the patched
 # RTL (the patch that scripts/eco/cone_patch.py writes), the old cones' gates that lose their
-# loads go, and the new cells are placed, repaired and routed around cells that stay put.
+# loads go, registers that only the patched RTL has are added to the scan chains, and the new
+# cells are placed, repaired and routed around cells that stay put.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_start.odb 6_start.sdc
@@ -11,6 +12,7 @@ if {[info exists ::env(LAYOUT_TOOL_HOOK)]} {
   source $::env(LAYOUT_TOOL_HOOK)
 }
 source $::env(ECO_PATCH)
+source [file join [file dirname [info script]] layout_plan.tcl]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set report $::env(REPORT)
@@ -71,9 +73,67 @@ note "start: [dict size $start] cells, [dict size $start_fill] fill cells, [dict
 read_parasitics $::env(RESULTS_DIR)/6_start.spef
 summary "release layout"
 
+# Start nets that keep their wires
+# A start net with under ECO_KEEP_SLACK ps of setup slack at its driver, or with a pin within 10%
+# of the slew limit, keeps its wires even near new cells, unless the patch changes its pins. Its
+# driver is held as it is, so a longer route would lose slack or slew that nothing wins back.
+set keep_wires [dict create]
+set slew_limit [sta::max_slew_check_limit]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set critical 0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    set slew [get_property $pin slew_max]
+    if {([$iterm isOutputSignal] && [string is double -strict $slack] && $slack < $::env(ECO_KEEP_SLACK)) ||
+        ([string is double -strict $slew] && $slew > 0.9 * $slew_limit)} {
+      set critical 1
+      break
+    }
+  }
+  if {$critical} {
+    dict set keep_wires [$net getName] 1
+  }
+}
+note "start nets that keep their wires near new cells: [dict size $keep_wires]"
+
 # Fill leaves while cells are added, and what the new cells don't cover returns
 remove_fillers
 global_route -start_incremental
+
+# New registers
+# A new register is the scan twin of its synthesized master, as every flop of the layout is, and
+# takes the clock and scan enable nets of the register that the patch names beside it. Both
+# nets are routed again for the new pins, the clock net too.
+set new_registers {}
+foreach entry $patch_registers {
+  lassign $entry name master_name neighbour_name
+  set twin_name [scan_twin_name $master_name]
+  set master [$db findMaster $twin_name]
+  if {$twin_name eq "" || $master eq "NULL"} {
+    error "new register $name: $master_name has no scan twin in the libraries"
+  }
+  set neighbour [$block findInst $neighbour_name]
+  if {$neighbour eq "NULL"} {
+    error "new register $name: no register $neighbour_name in the layout"
+  }
+  # The name is escaped as the netlist reader stores the names of the layout's registers
+  set register [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
+  foreach pin {CLK SE} {
+    set net [[$neighbour findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      error "new register $name: $neighbour_name has no net on $pin"
+    }
+    [$register findITerm $pin] connect $net
+  }
+  lappend new_registers [list $register $neighbour]
+}
 
 # Nets of the patch
 # A new net gets its own name. A net that a register, macro, clock gate or port drives is the
@@ -138,6 +198,9 @@ foreach entry $patch_cells {
   }
   lappend new_cells [odb::dbInst_create $block $master $name]
 }
+foreach pair $new_registers {
+  lappend new_cells [lindex $pair 0]
+}
 foreach entry $patch_pins {
   lassign $entry name pin net_name
   set iterm [[$block findInst $name] findITerm $pin]
@@ -160,6 +223,45 @@ foreach entry $patch_ends {
   $iterm connect [dict get $patch_net $net_name]
 }
 note "patch: [llength $new_cells] cells added, [llength $patch_ends] register inputs moved to new cones"
+
+# Scan chains through the new registers
+# A new register follows its neighbour in the neighbour's chain: the scan input or scan-out
+# buffer that the neighbour's output drove moves to the new register's output.
+proc chain_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {([[$iterm getMTerm] getName] eq "SI" && [scan_is_scan_flop [[$inst getMaster] getName]]) ||
+        [string match scan_out_buffer_* [$inst getName]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+foreach pair $new_registers {
+  lassign $pair register neighbour
+  set scan_net [[$neighbour findITerm QN] getNet]
+  set successor [chain_loads $scan_net]
+  if {[llength $successor] != 1} {
+    error "[$neighbour getName] drives [llength $successor] scan chain loads, not one"
+  }
+  set output [[$register findITerm QN] getNet]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block "[slice_register_name [$register getName]]_scan"]
+    [$register findITerm QN] connect $output
+  }
+  [$register findITerm SI] connect $scan_net
+  set successor [lindex $successor 0]
+  $successor disconnect
+  $successor connect $output
+  foreach net [list $scan_net $output [[$register findITerm CLK] getNet] [[$register findITerm SE] getNet]] {
+    dict set touched [$net getName] 1
+  }
+}
 
 # Sweep of cells left without loads
 # Registers, macros, clock gates and taps stay whatever they drive. A clock pin counts as a load
@@ -227,7 +329,8 @@ note "sweep: [llength $removed] cells without loads removed"
 # Each new cell starts at the mean of the registers that drive its cone or take its result and
 # of the new cells placed so far, repeated so that the cells deep in a cone follow. Other
 # loads of the registers' outputs are left out, since they pulled the cones far from their
-# registers. Detailed placement then moves only the new cells, since every start cell is held.
+# registers. A new register starts as a new cell, from its cone and its neighbour in the chain.
+# Detailed placement then moves only the new cells, since every start cell is held.
 set anchors [dict create]
 foreach entry $patch_nets {
   if {[lindex $entry 1] eq "leaf"} {
@@ -236,6 +339,9 @@ foreach entry $patch_nets {
 }
 foreach entry $patch_ends {
   dict set anchors [lindex $entry 0] 1
+}
+foreach pair $new_registers {
+  dict unset anchors [string map {\\ {}} [[lindex $pair 0] getName]]
 }
 set core [$block getCoreArea]
 set centre [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
@@ -269,12 +375,13 @@ for {set round 0} {$round < 6} {incr round} {
     if {[llength $xs] > 0} {
       set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
       set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-      dict set placed [$inst getName] [list $x $y]
+      dict set placed [string map {\\ {}} [$inst getName]] [list $x $y]
     }
   }
 }
 foreach inst $new_cells {
-  set location [expr {[dict exists $placed [$inst getName]] ? [dict get $placed [$inst getName]] : $centre}]
+  set name [string map {\\ {}} [$inst getName]]
+  set location [expr {[dict exists $placed $name] ? [dict get $placed $name] : $centre}]
   $inst setLocation {*}$location
   $inst setPlacementStatus PLACED
 }
@@ -303,6 +410,73 @@ proc release_start_cells {} {
 global_connect
 hold_start_cells
 global_placement -incremental -density $::env(ECO_DENSITY) -pad_left 1 -pad_right 1
+
+# Drivers of wide new nets amid their loads
+# The global placer leaves a driver anywhere in its loads' box, often at one end, and a net of
+# over ECO_WIDE_LOADS loads along the counter rows then misses the slew limit behind the
+# strongest size of its driver. Such a driver moves to the median place of its loads.
+set centred 0
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lassign [[$load getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] > $::env(ECO_WIDE_LOADS)} {
+      set middle [expr {[llength $xs] / 2}]
+      $inst setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+      incr centred
+    }
+  }
+}
+note "drivers of over $::env(ECO_WIDE_LOADS) loads moved amid their loads: $centred"
+
+# New cells near the start nets that they load
+# A start net's driver is held as it is, so nothing mends its slew once new loads lengthen it. A
+# new cell on a start net therefore stays within ECO_START_REACH um of the net's start pins, and
+# its own output, a new net that repair may size for, covers the distance instead.
+set reach [expr {round($::env(ECO_START_REACH) * [$block getDbUnitsPerMicron])}]
+set pulled 0
+foreach inst $new_cells {
+  lassign [$inst getLocation] x y
+  set start_x $x
+  set start_y $y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
+        ![dict exists $start_nets [$net getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach other [$net getITerms] {
+      if {[dict exists $start [[$other getInst] getName]]} {
+        lassign [[$other getInst] getLocation] other_x other_y
+        lappend xs $other_x
+        lappend ys $other_y
+      }
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set x [expr {min(max($x, [tcl::mathfunc::min {*}$xs] - $reach), [tcl::mathfunc::max {*}$xs] + $reach)}]
+    set y [expr {min(max($y, [tcl::mathfunc::min {*}$ys] - $reach), [tcl::mathfunc::max {*}$ys] + $reach)}]
+  }
+  if {$x != $start_x || $y != $start_y} {
+    $inst setLocation $x $y
+    incr pulled
+  }
+}
+note "new cells moved within $::env(ECO_START_REACH) um of the start nets that they load: $pulled"
+
 set_placement_padding -instances $new_cells -left 1 -right 1
 detailed_placement
 set_placement_padding -instances $new_cells -left 0 -right 0
@@ -319,7 +493,7 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placement"} {
 # Nets around the new cells
 # The wires that stay left the router no tracks for the new cells' pins in the crowded counter
 # rows, so every signal net with a pin within 5 um of a new cell is routed again in its guides.
-# Clock nets keep their wires.
+# Clock nets keep their wires, but for the clock net of a new register.
 proc mark_region {} {
   set tile 5000
   set tiles [dict create]
@@ -338,7 +512,8 @@ proc mark_region {} {
   }
   set count 0
   foreach net [$::block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [dict exists $::touched [$net getName]]} {
+    if {[$net getSigType] ne "SIGNAL" || [dict exists $::touched [$net getName]] ||
+        [dict exists $::keep_wires [$net getName]]} {
       continue
     }
     set near 0
@@ -434,12 +609,13 @@ foreach inst $new_cells {
 note "drivers of over 12 loads or wide nets upsized: $upsized"
 
 # The setup margin covers what the reroute behind the repair takes. Start cells are held during
-# repair too, which otherwise moved six of them along late paths.
+# repair too, which otherwise moved six of them along late paths. Setup repair sizes and adds no
+# buffers, since buffers for setup would be cells beyond the new cones.
 global_route -start_incremental
 hold_start_cells
 repair_design
-repair_timing -setup -setup_margin 10 {*}$::env(ECO_SETUP_ARGS)
-repair_timing -recover_power 100 -setup_margin 15 {*}$::env(ECO_SETUP_ARGS)
+repair_timing -setup -setup_margin 10 -skip_buffering {*}$::env(ECO_SETUP_ARGS)
+repair_timing -recover_power 100 -setup_margin 15 -skip_buffering {*}$::env(ECO_SETUP_ARGS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(ECO_HOLD_ARGS)
 detailed_placement
 release_start_cells
@@ -552,6 +728,85 @@ foreach inst [$block getInsts] {
   }
 }
 note "cells added $added, removed [llength $removed], resized $resized, moved $moved"
+
+# Chain of each new register, traced from the scan inputs through repeaters
+proc chain_next {net} {
+  set found {}
+  set nets [list $net]
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found $bterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+set chains [dict create]
+for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set members {}
+  set net [$scan_in getNet]
+  while {1} {
+    set next [chain_next $net]
+    if {[llength $next] != 1} {
+      error "scan chain $chain forks or stops after [llength $members] flops"
+    }
+    set next [lindex $next 0]
+    if {[string match *dbBTerm* $next]} {
+      if {[$next getName] ne "scan_out\[$chain\]"} {
+        error "scan chain $chain ends on [$next getName]"
+      }
+      break
+    }
+    lappend members [$next getName]
+    set net [[$next findITerm QN] getNet]
+  }
+  dict set chains $chain $members
+}
+set channel [open $::env(ECO_NEW_REGISTERS) w]
+foreach pair $new_registers {
+  lassign $pair register neighbour
+  set name [string map {\\ {}} [$register getName]]
+  set domain [clock_root_port [$register findITerm CLK]]
+  set place "no chain"
+  dict for {chain members} $chains {
+    set position [lsearch -exact $members [$register getName]]
+    if {$position >= 0} {
+      if {($chain < 16) != ($domain eq "clk")} {
+        error "new register $name on $domain went into chain $chain"
+      }
+      set place "chain $chain, flop [expr {$position + 1}] of [llength $members], after [string map {\\ {}} [lindex $members $position-1]]"
+    }
+  }
+  if {$place eq "no chain"} {
+    error "new register $name is in no scan chain"
+  }
+  lassign [$register getLocation] x y
+  note [format "new register %s: %s at (%.3f, %.3f) um, clock net %s from %s, %s" $name \
+    [[$register getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
+    [[[$register findITerm CLK] getNet] getName] $domain $place]
+  puts $channel $name
+}
+close $channel
 note "fill displaced [llength $displaced], fill added [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] ${prefix}_FILLER_*]]"
 set channel [open $::env(ECO_EXCEPT) w]
 foreach name [lsort $removed] {

@@ -2,7 +2,8 @@
 """Patch of a functional ECO, from the synthesized netlists before and after the change.
 
 The registers that the change assigns are the end points of the patch. Each one's new cone is
-taken from the new netlist and cut at registers, clock gates, macros, ports and tie cells.
+taken from the new netlist and cut at registers, clock gates, macros, ports and tie cells. A
+register that only the new netlist holds is added by the patch.
 """
 
 import argparse
@@ -150,6 +151,16 @@ class Design:
         return ends
 
 
+def register_name(name):
+    """Register name without the cell suffix that synthesis appends, which follows its reset kind"""
+    return re.sub(r"\$_\w+_$", "", name)
+
+
+def bus_bit(name):
+    match = re.match(r"(.*)\[(\d+)\]$", register_name(name))
+    return (match.group(1), int(match.group(2))) if match else (register_name(name), None)
+
+
 def function(cell):
     match = re.match(r"(.+?)x\d+(?:p\d+)?f?_ASAP7_75t_(?:L|R|SL)$", cell)
     return match.group(1) if match else cell
@@ -172,6 +183,25 @@ def main():
     new = Design(arguments.new, directions)
     _, layout_instances = read_netlist(arguments.layout, assigns=True)
 
+    # Clock of a new register
+    # A new register takes the clock net of the nearest bit of its own bus that the old netlist
+    # and the layout hold on the same clock, which is also where it joins the scan chains.
+    def neighbour(name, connections):
+        bus, bit = bus_bit(name)
+        candidates = []
+        for other, (cell, other_connections) in new.instances.items():
+            other_bus, other_bit = bus_bit(other)
+            if other_bus != bus or other_bit is None or other == name or not cell.startswith("DFF"):
+                continue
+            if other not in old.instances or other not in layout_instances:
+                continue
+            if other_connections.get("CLK") != connections.get("CLK"):
+                continue
+            candidates.append((abs(other_bit - bit), other_bit, other))
+        if bit is None or not candidates:
+            raise SystemExit(f"new register {name} has no register of its bus on clock {connections.get('CLK')}")
+        return min(candidates)[2]
+
     # End points of the change
     # Synthesis restructures logic far from the change too, so the end points are the
     # registers that the patch assigns, and the sign-off equivalence check proves the rest.
@@ -182,11 +212,37 @@ def main():
     for pattern, text in zip(patterns, arguments.ends):
         if not any(pattern.match(end[0]) for end in changed):
             raise SystemExit(f"no end point matches {text}")
+
+    # Registers of the new netlist by their layout names
+    # A register whose suffix changed with its reset kind (pslverr_q's synchronous reset became
+    # logic, say) keeps the name that it has in the layout. A register that the old netlist lacks
+    # under either name is a new register.
+    old_by_register = {}
+    for name, (cell, _) in old.instances.items():
+        if old.is_leaf(cell):
+            old_by_register.setdefault(register_name(name), []).append(name)
+
+    def layout_name(name):
+        if name in old.instances:
+            return name
+        matches = old_by_register.get(register_name(name), [])
+        if len(matches) > 1:
+            raise SystemExit(f"register {name} matches {len(matches)} registers of the old netlist")
+        return matches[0] if matches else None
+
+    new_registers = {}
     for end in changed:
-        if end not in old_ends:
+        name = layout_name(end[0])
+        if name is None:
+            cell, connections = new.instances[end[0]]
+            if not cell.startswith("DFF"):
+                raise SystemExit(f"end point {end} is not in the old netlist, and is no flip-flop")
+            new_registers[end[0]] = (cell, neighbour(end[0], connections))
+            continue
+        if (name, end[1]) not in old_ends:
             raise SystemExit(f"end point {end} is not in the old netlist")
-        if end[0] not in layout_instances:
-            raise SystemExit(f"end point {end[0]} is not in the layout")
+        if name not in layout_instances:
+            raise SystemExit(f"end point {name} is not in the layout")
 
     # New cones, cut at leaves
     patch_nets = {}
@@ -200,6 +256,11 @@ def main():
         if key is not None:
             if key[0] == "undriven":
                 raise SystemExit(f"net {net} of a changed cone has no driver")
+            if key[0] == "leaf" and key[1] not in new_registers:
+                name = layout_name(key[1])
+                if name is None or name not in layout_instances:
+                    raise SystemExit(f"register {key[1]} of a changed cone is not in the layout")
+                key = ("leaf", name, key[2])
             patch_nets[net] = key
             continue
         _, name, pin = new.driver[net]
@@ -230,9 +291,13 @@ def main():
                 if net is None or (output and patch_nets.get(net) != ("new",)):
                     continue
                 tcl.write(f"  {{{cell_names[name]} {pin} {names[net]}}}\n")
+        tcl.write("}\nset patch_registers {\n")
+        for name, (cell, clock_from) in sorted(new_registers.items()):
+            tcl.write(f"  {{{{{name}}} {cell} {{{clock_from}}}}}\n")
         tcl.write("}\nset patch_ends {\n")
         for end in changed:
-            tcl.write(f"  {{{{{end[0]}}} {end[1]} {names[new_ends[end]]}}}\n")
+            name = end[0] if end[0] in new_registers else layout_name(end[0])
+            tcl.write(f"  {{{{{name}}} {end[1]} {names[new_ends[end]]}}}\n")
         tcl.write("}\n")
 
     # Report
@@ -242,9 +307,16 @@ def main():
         groups = Counter(re.sub(r"\[\d+\]", "[*]", end[0] if end[0] != "port" else end[1]) for end in changed)
         for group, count in sorted(groups.items()):
             report.write(f"  {count:5d}  {group}\n")
+        renamed = sorted((end[0], layout_name(end[0])) for end in changed
+                         if end[0] not in new_registers and layout_name(end[0]) != end[0])
+        for name, layout in renamed:
+            report.write(f"  {name} is {layout} in the layout\n")
         report.write(f"cells of the new cones: {len(cell_names)}\n")
         for function_name, count in by_cell.most_common():
             report.write(f"  {count:5d}  {function_name}\n")
+        report.write(f"new registers: {len(new_registers)}\n")
+        for name, (cell, clock_from) in sorted(new_registers.items()):
+            report.write(f"  {name}  {cell}, clock and scan chain of {clock_from}\n")
     sys.stdout.write(open(arguments.report).read())
 
 
