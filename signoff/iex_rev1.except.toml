@@ -1,8 +1,17 @@
-# Written by scripts/eco/frozen_except.py from the revision 1 ECO's list of removed cells.
-# The cones of the changed registers were replaced, so their old gates and the repair
-# buffers on them were left without loads and removed. Nothing else may leave or move.
+# Written by scripts/eco/frozen_except.py from the revision 1 ECO's lists of removed cells
+# and new registers. The cones of the changed registers were replaced, so their old gates
+# and the repair buffers on them were left without loads and removed. Nothing else may
+# leave or move.
 [frozen]
 except = [
+  "_070799_",
+  "_070800_",
+  "_070801_",
+  "_070807_",
+  "_070808_",
+  "_070809_",
+  "_070810_",
+  "_070811_",
   "_070812_",
   "_070813_",
   "_070814_",
@@ -35,6 +44,7 @@ except = [
   "_070841_",
   "_070842_",
   "_070843_",
+  "_070992_",
   "_071040_",
   "_071042_",
   "_071048_",
@@ -45,6 +55,13 @@ except = [
   "_071080_",
   "_071081_",
   "_071082_",
+  "_071458_",
+  "_071460_",
+  "_071461_",
+  "_071462_",
+  "_071463_",
+  "_071465_",
+  "_071467_",
   "_071475_",
   "_071476_",
   "_071477_",
@@ -88,6 +105,16 @@ except = [
   "_071837_",
   "_071838_",
   "_071839_",
+  "_071880_",
+  "_071881_",
+  "_071882_",
+  "_071883_",
+  "_071884_",
+  "_071885_",
+  "_071886_",
+  "_071887_",
+  "_071888_",
+  "_071889_",
   "_071890_",
   "_071891_",
   "_071892_",
@@ -164,6 +191,29 @@ except = [
   "_072057_",
   "_072058_",
   "_072059_",
+  "_079875_",
+  "_079876_",
+  "_079877_",
+  "_079878_",
+  "_080305_",
+  "_080306_",
+  "_080307_",
+  "_080308_",
+  "_080309_",
+  "_080310_",
+  "_080311_",
+  "_080312_",
+  "_080313_",
+  "_080314_",
+  "_080315_",
+  "_080316_",
+  "_080317_",
+  "_080318_",
+  "_080319_",
+  "_080320_",
+  "_080321_",
+  "_080322_",
+  "_080323_",
   "_080324_",
   "_080325_",
   "_080326_",
@@ -1578,6 +1628,16 @@ except = [
   "_109814_",
   "_109815_",
   "_109816_",
+  "_109952_",
+  "_109953_",
+  "_109954_",
+  "_109955_",
+  "_109957_",
+  "_109958_",
+  "_109959_",
+  "_109960_",
+  "_109961_",
+  "_109962_",
   "_110155_",
   "_110156_",
   "_110157_",
@@ -2335,8 +2395,62 @@ except = [
   "_115127_",
   "_115128_",
   "_115129_",
+  "_115218_",
+  "_115219_",
+  "_115220_",
+  "_115221_",
+  "_115222_",
+  "_115223_",
+  "_115224_",
+  "_115225_",
+  "_115226_",
+  "_115227_",
+  "_115228_",
+  "_115229_",
+  "_115230_",
+  "_115231_",
+  "_115232_",
+  "_115233_",
+  "_115234_",
+  "_115235_",
   "_115236_",
   "_115237_",
+  "_115238_",
+  "_115239_",
+  "_115240_",
+  "_115241_",
+  "_115242_",
+  "_115243_",
+  "_115244_",
+  "_115245_",
+  "_115246_",
+  "_115247_",
+  "_115248_",
+  "_115249_",
+  "_115250_",
+  "_115251_",
+  "_115252_",
+  "_115253_",
+  "_115254_",
+  "_115255_",
+  "_115256_",
+  "_115257_",
+  "_115258_",
+  "_115259_",
+  "_115260_",
+  "_115261_",
+  "_115262_",
+  "_115263_",
+  "_115264_",
+  "_115265_",
+  "_115266_",
+  "_115267_",
+  "_115268_",
+  "_115269_",
+  "_115270_",
+  "_115271_",
+  "_115272_",
+  "_115273_",
   "_115274_",
   "_115275_",
   "_115276_",
@@ -2672,6 +2786,8 @@ except = [
   "_115719_",
   "_115720_",
   "_115721_",
+  "_124899_",
+  "_124900_",
   "_125006_",
   "_125017_",
   "_125018_",
@@ -2839,6 +2955,9 @@ except = [
   "rebuffer10700",
   "rebuffer10701",
   "rebuffer10702",
+  "rebuffer10948",
+  "rebuffer10949",
+  "rebuffer10950",
   "rebuffer11831",
   "rebuffer11856",
   "rebuffer11872",
@@ -2852,6 +2971,10 @@ except = [
   "rebuffer12228",
   "rebuffer12229",
   "rebuffer12230",
+  "rebuffer13922",
+  "rebuffer13923",
+  "rebuffer13967",
+  "rebuffer13968",
   "rebuffer13979",
   "rebuffer13988",
   "rebuffer13989",
@@ -2883,4 +3006,7 @@ except = [
   "rebuffer9934",
   "rebuffer9935",
   "rebuffer9936",
+  # Registers that the patched RTL adds, each a new sink of the clock net that drives the
+  # register beside it in the chain. The clock tree's buffers and their places stay as they are.
+  "u_counters.hold_q[48]$_DFFE_PP_",
 ]

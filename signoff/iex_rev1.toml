@@ -13,20 +13,21 @@ gds = "$build/rev1/final/iex_final.gds"
 
 # Goals of the ECO
 # No cell of release 1.1's layout moves, and the ECO adds no more cells than the new netlist's
-# cones of the changed registers hold, 3,243 as scripts/eco/cone_patch.py counts them.
+# cones of the changed registers hold, 3,407 as scripts/eco/cone_patch.py counts them, and the
+# new register of the hold word.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 3243
+max = 3408
 
 # Revision 1 is an ECO on release 1.1's routed layout
 [frozen]
 start = "$build/final/iex_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "revision 1 adds the new cones of the counters and of CONFIG's read data to release 1.1's layout, whose ports, pins, clock tree and placed cells stay as they are"
+reason = "revision 1 adds the new cones of the counters and of the APB block's read data, error and read register, and the hold word's new register, to release 1.1's layout, whose ports, pins, clock tree and placed cells stay as they are"
 
 [[mode]]
 name = "func"
