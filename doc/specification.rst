@@ -623,12 +623,13 @@ revision 0 wraps after about 66.5 hours at 1.175 GHz, and a profile read across 
 looks valid.
 
 Release 1.1's RTL, model, bench and constraints stay as they are, so that make still rebuilds its database, and the
-layout change is made as an ECO on its routed layout. The source change stands as three patches in ``eco/``, for
-the RTL, the reference model and the bench, which ``make rev1-sources`` applies to a copy under
+layout change is made as an ECO on its routed layout. The source change stands as patches in ``eco/``, for the
+RTL, the reference model and the bench, and two more for the counter access in a core reset (APB block and
+counters), which ``make rev1-sources`` applies to a copy under
 ``build/iex/rev1/src``. ``eco/design.json`` names the patched copies, and ``signoff/iex_rev1.toml`` signs revision
 1 off against the same limits as release 1.1. The RTL change is the 49-bit sum and its select in the counter
-module and the revision in CONFIG. Register names, the clock gate enables, the handshake and the pipeline are
-unchanged.
+module, the revision in CONFIG, and the hold register's top bit with the APB block's refusal of a request that the
+core took in reset. The other register names, the clock gate enables and the pipeline are unchanged.
 
 The revision 1 bench keeps every run of revision 0 with its stimulus. Where a run checks CONFIG or a count past
 2^48-1, it expects revision 1's value, so ``+test=counters`` now sees its presets just below 2^48 end at 2^48-1.
@@ -643,23 +644,24 @@ from them, presets every counter to 2^48-5 and reads each at 2^48-1 in mid-traff
 limit in traffic, and finally applies a core reset in mid-traffic, after which every counter reads 0 and the cycle
 counter counts again from 0.
 
-The function sign-off of revision 1, ``signoff run signoff/iex_rev1.toml --only lock,design,bench,coverage,mutants``
-at four threads, passed in 303 s of wall time. The twelve runs end with ``BENCH PASS`` and take 2.3 s of simulation
-together. Lines are covered at 100% and branches at 119 of 120, the one left being the arm of the ARM state that
-waits for the previous acknowledge, which the specified clocks never reach. The bench
-caught 30 of 30 mutants and 19 of 20 in control logic. The survivor (95 in this draw) is the inverted state match
-of the read register's upper bits described under Verification. The bench of revision 0 still passes on release
-1.1's sources. Gate simulation, equivalence, timing and the layout checks of revision 1 need its ECO netlist and
-layout, and were not part of this run.
+The function sign-off of revision 1 with the fix of the counter access in a core reset, ``signoff run
+signoff/iex_rev1.toml --only lock,design,bench,coverage,mutants`` at three threads, passed on commit d977865's
+sources. The twelve runs end with ``BENCH PASS``. Lines are covered at 502 of 502 and branches at 122 of 123, the
+one left being the arm of the ARM state that waits for the previous acknowledge, which the specified clocks never
+reach. The bench caught 30 of 30 mutants and 19 of 20 in control logic. The survivor (96 in this draw) is the
+inverted state match of the read register's upper bits described under Verification. The grade's function sign-off
+gave the same figures. The bench of revision 0 still passes on release 1.1's sources.
 
 The layout of revision 1 is release 1.1's with an ECO (``flow/eco_rev1.tcl``, recorded in the run records). The
 patched RTL is synthesized with release 1.1's script and settings, and the fan-in cones of the registers that the
-patch assigns, the 816 counter bits and the read data bit of CONFIG[8], are taken from that netlist, 3,243 cells. The
-ECO adds them to the routed database, removes the 2,880 gates of the old cones that are left without loads, places
-the new cells near their registers around start cells that stay put, repairs them, routes what changed and fills.
+patch assigns, the 816 counter bits, the 32 read data bits, the error bit and the 16 read register bits, are taken
+from that netlist, 3,407 cells, and the hold register's new top bit is added as a scan flop on the clock net and in
+the chain of the bit beside it. The ECO adds them to the routed database, removes the 3,002 gates of the old cones
+that are left without loads, places the new cells near their registers around start cells that stay put, repairs
+them, routes what changed and fills.
 ``signoff/iex_rev1.toml`` freezes the ports, pins, pin order, outline, clock tree and placement of release 1.1's
-layout, except the removed cells, and its goals allow no moved start cell and no more added cells than the cones
-hold.
+layout, except the removed cells and the new register, and its goals allow no moved start cell and no more added
+cells than the cones and the new register, 3,408.
 
 
 
@@ -667,9 +669,9 @@ Speed grade iex_1250
 --------------------
 
 The speed grade iex_1250 is revision 1 at 1,250 MHz, a core clock period of 800 ps. Its function, latency, outline,
-pins and supply shapes are those of release 1.2, so it takes release 1.2's place in the core. The grade is closed
+pins and supply shapes are those of the 1,175 MHz part iex_rev1, so it takes that part's place in the core. The grade is closed
 by implementation alone. Revision 1's patched sources are synthesized again for the shorter period and laid out by
-the same flow in a build folder of its own (``make grade-NAME`` runs the target NAME on it). Release 1.2 stays the
+the same flow in a build folder of its own (``make grade-NAME`` runs the target NAME on it). iex_rev1 stays the
 1,175 MHz part.
 
 The grade's functional constraints, ``constraints/iex_1250_func.sdc``, are those of the functional mode with
