@@ -257,7 +257,8 @@ check-grade-constraints:
 	python3 scripts/constraints/speed_grade.py $(FUNC_SDC) $(GRADE_SDC) --name $(GRADE) --period 800 --check
 
 # Layout checks: start utilization on the floorplan, the rest on the final layout
-LAYOUT_CHECK = $(OPENROAD) -exit -no_splash -no_init -threads $(NUM_CORES)
+# The kit's path is passed on, since a shell without FLOW_HOME gave the checks no kit.
+LAYOUT_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_splash -no_init -threads $(NUM_CORES)
 
 check-layout: $(BUILD)/final/iex_final.def
 	CHECK_DEF=$(BUILD)/floorplan/iex_floorplan.def $(LAYOUT_CHECK) scripts/check_utilization.tcl
@@ -267,7 +268,7 @@ check-layout: $(BUILD)/final/iex_final.def
 
 # The layout checks on their bad inputs, each of which must fail
 check-layout-cases: $(BUILD)/place/iex_place.def
-	LAYOUT_DEF=$(BUILD)/place/iex_place.def tclsh tests/cases/layout/run.tcl
+	LAYOUT_DEF=$(BUILD)/place/iex_place.def PLATFORM_DIR=$(PLATFORM_DIR) tclsh tests/cases/layout/run.tcl
 
 # Continuous integration
 # The function checks of the sign-off command (bench, coverage, mutants) run on the RTL and on
