@@ -9,6 +9,86 @@ the clock tree and the read-back of the views. From release 1.2 on it does the s
 and from release 2.0 on for the speed grade iex_1250, in a chain of its own beside the other two.
 Release 1.1 took three such runs and release 1.0 five.
 
+Release 2.1
+===========
+
+Release 2.1 carries the fix of the counter access in a core reset into both delivered parts (``counter_reset.rst``):
+``iex_rev1``, the ECO on release 1.1's layout, and ``iex_1250``, a new flow run of the grade. Its release run signs
+off the same three names as release 2.0.
+
+Run of commit 93d4405
+---------------------
+
+``make signoff`` ran once on a clean checkout of 93d4405 with an empty ``build/``, this time in an empty environment
+(``env -i`` with only ``PATH`` and an empty home folder), as one command. It built the three layouts, and each
+sign-off run ended with SIGNOFF PASS. The project's own checks did not run under it: the grade's chain stopped
+after 4 s with::
+
+    FAIL utilization: cannot check: neither PLATFORM_DIR nor FLOW_HOME gives the kit
+
+The layout checks found the kit only through ``FLOW_HOME`` in the shell, which the machine's login sets and the empty
+environment lacked, so ``make signoff`` ended with exit 2 and release 1.1's and revision 1's chains stopped at the
+same check. Commit aa08878 passes the kit's path from make to each layout check. Its checkout, on the release run's
+build and again in an empty environment, ran the targets that the release run had left, ``check-layout checks
+check-views`` for each layout and the grade's abstract comparison, and every one passed. Nothing was rebuilt: every
+stage's content stamp was unchanged. The steps and their times, from ``build/release``:
+
+==========================  =====  ========  ================================================
+Step                        Exit   Time (s)  Content
+==========================  =====  ========  ================================================
+iex_1250_layout             0         1,935  grade's flow to views, eight threads
+iex_layouts                 0         3,028  release 1.1's flow, revision 1's ECO, both views
+iex_1250_signoff            0         6,882  grade's sign-off run
+iex_signoff                 0         5,881  release 1.1's sign-off run
+iex_rev1_signoff            0        12,010  revision 1's sign-off run, after a wait for a slot
+iex_1250_checks             2             4  grade's own checks, stopped without the kit
+iex_checks                  2             3  release 1.1's own checks, stopped without the kit
+iex_1250 checks, aa08878    0                grade's own checks, run afterwards
+iex checks, aa08878         0                release 1.1's own checks, run afterwards
+iex_rev1 checks, aa08878    0                revision 1's own checks, run afterwards
+==========================  =====  ========  ================================================
+
+``make signoff`` itself ended with ``signoff: exit 2 after 15044 s``. The three runs of aa08878's checks ran side by
+side with the sign-off of revision 1, and the abstract comparison printed ``outline, pins and supply shapes equal``
+(186.246 by 125.82 um, 1,109 pins, 34 supply shapes).
+
+The sign-off runs ended with::
+
+    SIGNOFF PASS iex_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS iex: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS iex_rev1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The final DEF of release 1.1's layout has sha256 ``198aff52...7a67153`` as in every release since 1.1. Revision 1's
+is ``fb8feffc40604d7e...`` and the grade's ``ad557e986bdd9418...``, both equal to the working builds of
+``counter_reset.rst``. ``runs/signoff.csv`` was written by the three runs' ``--record``. The floorplan check printed
+``OPEN floorplan_die_ratio`` on each layout, the outline's miss that ``signoff/pending`` lists.
+
+Worst slack in each mode and corner, from the ``slack`` checks, in ps:
+
+=====  ======  ===================  ===================  ===================  ===================
+Mode   Corner  iex_rev1 setup       iex_rev1 hold        iex_1250 setup       iex_1250 hold
+=====  ======  ===================  ===================  ===================  ===================
+func   SS      +12.5                +25.4                +9.2                 +28.9
+func   TT      +141.0               +15.3                +123.9               +17.1
+func   FF      +200.4               +7.0                 +175.7               +7.4
+shift  SS      +1,915.5             +25.4                +1,918.1             +28.9
+=====  ======  ===================  ===================  ===================  ===================
+
+Revision 1's standard-cell power is 25.13 mW (limit 25.3) and the grade's 26.61 mW (goal 28.0), 92.95 and 96.71 mW
+with the macros. IR drop is 1.08% and 1.32% on revision 1's rails and 1.12% and 1.36% on the grade's. DRC found
+no violation in either layout's 50 windows (75,582 and 73,535 stock markers). Revision 1's frozen check passed with
+3,408 cells added, 3,002 removed and none moved, the new register being the clock tree's one new sink. Every own
+check passed on each layout, the floorplan check with ``OPEN floorplan_die_ratio``, and the scan check shifted 578
+bits through revision 1's longest chain.
+
+What was not run
+----------------
+
+``make signoff`` did not end with exit 0 in one command: its own checks ran afterwards from commit aa08878, whose
+change is the Makefile's passing of the kit's path alone. A CI run of a clean clone of aa08878 in an empty environment passed here in 4,062 s beside the release run's last
+sign-off, which slowed it; no CI run of these commits on the CI machine had ended before this record.
+DRC beyond each sign-off draw of 50 windows was not run on the new layouts.
+
 Release 2.0
 ===========
 
