@@ -82,8 +82,8 @@ min = 1.0
 figure = "bench_issue_to_result_cycles"
 max = 7
 
-# Outline at RTL freeze: the 1.5:1 rectangle that 56% starting utilization gives the
-# frozen netlist with its scan flops and the ten payload macros (23,433.5 um2)
+# Outline at RTL freeze: the die that 56% starting utilization gives the frozen netlist
+# with its scan flops and the ten payload macros, 186.246 x 125.820 um (23,433.5 um2)
 [[goal]]
 figure = "die_area_um2"
 max = 23434

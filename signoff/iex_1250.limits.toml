@@ -82,8 +82,8 @@ min = 1.0
 figure = "bench_issue_to_result_cycles"
 max = 7
 
-# Outline: release 1.2's 1.5:1 rectangle, so that the speed grade takes the same place in the
-# core (23,433.5 um2)
+# Outline: the die of the 1,175 MHz part, 186.246 x 125.820 um, so that the speed grade takes
+# the same place in the core (23,433.5 um2)
 [[goal]]
 figure = "die_area_um2"
 max = 23434
