@@ -190,11 +190,30 @@ equivalence         4        27
 layout              4        58
 ==================  =======  =====
 
+On the CI machine
+-----------------
+
+The CI machine reports only a pass and its time. Its last two runs, with the grade:
+
+=========  ======  ==========
+Commit     Result  Time (s)
+=========  ======  ==========
+3de5b17    pass    1,509
+5314e8a    pass    3,909
+=========  ======  ==========
+
+Between the two commits the counter-access fix, with the 74 trials that it adds to ``+test=core_reset``, entered
+revision 1's and the grade's function runs and the grade's flow, and the floorplan check gained its ratio test. On
+this machine revision 1's function run grew from 230 s (b4e231d, quiet machine) to 514 s (aa08878, beside a release
+run), while the early checks, whose inputs did not change for ``iex``, grew from 483 and 750 s to 1,289 and 2,028 s,
+so the load beside that run weighs more than the new trials. What set the CI machine's 3,909 s is not known,
+since it reports no step times.
+
 What stays open
 ---------------
 
-* The specification's aim of 30 minutes is met on this machine (28 minutes), but the CI machine has run the same
-  steps slower (45 minutes for bc8481b there), and no CI run of b4e231d or later has been timed there yet.
-* The CI machine's free disk is not known. CI now prints it at its start and end.
+* The specification's aim of 30 minutes was met on this machine (28 minutes for b4e231d) and on the CI machine for
+  3de5b17 (25 minutes), but the CI machine's last run, of 5314e8a, took 65 minutes.
+* The CI machine's free disk is not known. CI prints it at its start and end.
 * The time of release 1.0's CI parts on the tools of its day is not known, so the growth of the sign-off steps
   is measured only on today's tools.
