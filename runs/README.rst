@@ -60,8 +60,10 @@ Run                             Commit      Stage        WNS     TNS    Hold    
 ``ci.rst`` CI run               bc8481b     sign-off     +7.4    0      +7.7    n/a       0      12,650
 ``ci.rst`` disk                 1e57864     sign-off     +7.4    0      +7.7    n/a       0      12,650
 ``ci.rst`` pruned               b4e231d     sign-off     +7.4    0      +7.7    n/a       0      12,650
-``grade.rst`` grade run          8506964*    sign-off     +9.4    0      +7.6    0         0      12,752
+``grade.rst`` grade run         8506964*    sign-off     +9.4    0      +7.6    0         0      12,752
 ``counter_reset.rst`` ECO 1st   d589c9d*    ECO          -8.8    -17.1  +7.5    n/a       n/a    n/a
 ``counter_reset.rst`` ECO       93d4405     sign-off     +12.5   0      +7.0    n/a       0      12,693
 ``counter_reset.rst`` grade     d977865*    sign-off     +9.2    0      +7.4    n/a       0      12,794
+``release.rst`` 2.1 1st         93d4405     sign-off     +12.5   0      +7.0    n/a       0      12,693
+``release.rst`` 2.1 2nd         dd07742     sign-off     +12.5   0      +7.0    n/a       0      12,693
 ==============================  ==========  ===========  ======  =====  ======  ========  =====  ==========

@@ -7,17 +7,96 @@ synthesizes the RTL, runs every stage to the GDS and the hand-off views at four 
 with ``--record``, and then the project's own checks: the layout checks, equivalence, scan shift, four-state reset,
 the clock tree and the read-back of the views. From release 1.2 on it does the same for revision 1 behind its ECO,
 and from release 2.0 on for the speed grade iex_1250, in a chain of its own beside the other two.
-Release 1.1 took three such runs and release 1.0 five.
+Release 2.1 took two such runs, release 1.1 three and release 1.0 five.
+
 
 Release 2.1
 ===========
 
 Release 2.1 carries the fix of the counter access in a core reset into both delivered parts (``counter_reset.rst``):
 ``iex_rev1``, the ECO on release 1.1's layout, and ``iex_1250``, a new flow run of the grade. Its release run signs
-off the same three names as release 2.0.
+off the same three names as release 2.0. It took two runs: the first, of 93d4405, signed off the three names but
+stopped at the project's own checks, and the second, of dd07742, passed as one command.
 
-Run of commit 93d4405
----------------------
+Second run, commit dd07742
+--------------------------
+
+Commit dd07742 holds the locked limits, whose die-area comments now give the die as 186.246 x 125.820 um, and
+aa08878's passing of the kit's path to the layout checks. ``make signoff`` ran once, as one command, on a clean
+clone of dd07742 with an empty ``build/`` and an empty environment (``env -i`` with only ``PATH``, ``TMPDIR=/tmp``
+and an empty home folder, as CI has it), at the Makefile's thread counts. It started at 23:20 UTC on 24 December
+and ended with::
+
+    signoff: exit 0 after 15692 s
+
+The steps and their times, from ``build/release``:
+
+============================  =====  ========  ================================================
+Step                          Exit   Time (s)  Content
+============================  =====  ========  ================================================
+rev1_sources, grade check     0                revision 1's sources, the grade's constraints
+iex_1250_layout               0         2,151  grade's flow to views, eight threads
+iex_layouts                   0         3,236  release 1.1's flow, revision 1's ECO, both views
+iex_1250_signoff              0         6,322  grade's sign-off run
+iex_signoff                   0         5,501  release 1.1's sign-off run
+iex_1250_checks               0         1,126  grade's own checks
+iex_rev1_signoff              0         9,793  revision 1's sign-off run, after a wait for a slot
+iex_checks                    0         1,136  release 1.1's own checks
+iex_rev1_checks               0         1,524  revision 1's own checks
+compare-grade-abstract        0                the grade's abstract against revision 1's
+``make signoff``              0        15,692  the whole run, 4 h 21 min 32 s
+============================  =====  ========  ================================================
+
+The sign-off runs ended with::
+
+    SIGNOFF PASS iex_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS iex: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS iex_rev1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+and the project's own checks of each layout as below, with the grade's abstract comparison printing ``outline,
+pins and supply shapes equal`` (186.246 by 125.82 um, 1,109 pins, 34 supply shapes).
+
+==========================================  ====================  ====================  ====================
+Own check                                   iex                   iex_rev1              iex_1250
+==========================================  ====================  ====================  ====================
+utilization, SLVT, slice bands              pass                  pass                  pass
+floorplan (halos, orientation, ratio)       pass, ratio OPEN      pass, ratio OPEN      pass, ratio OPEN
+equivalence of the final netlist            pass                  pass                  pass
+scan trace and shift, 17 chains             577 bits              578 bits              577 bits
+four-state reset                            pass                  pass                  pass
+clock, both modes at SS and FF              pass                  pass                  pass
+views read back (LEF, GDS, netlists,        pass                  pass                  pass
+Liberty of both modes at SS and FF)
+==========================================  ====================  ====================  ====================
+
+The floorplan check printed ``OPEN floorplan_die_ratio: the die is 186.246 x 125.820 um, 1.480 times as wide as
+tall, not 1.5, as signoff/pending lists`` on each layout. No own check printed FAIL.
+
+The final DEFs are the first run's byte for byte: release 1.1's ``198aff52...7a67153``, as in every release since
+1.1, revision 1's ``fb8feffc40604d7e...`` and the grade's ``ad557e986bdd9418...``. ``runs/signoff.csv``, written by
+the three runs' ``--record``, is the first run's byte for byte, so every figure below holds for both runs.
+
+Figures
+-------
+
+Worst slack in each mode and corner, from the ``slack`` checks, in ps:
+
+=====  ======  ===================  ===================  ===================  ===================
+Mode   Corner  iex_rev1 setup       iex_rev1 hold        iex_1250 setup       iex_1250 hold
+=====  ======  ===================  ===================  ===================  ===================
+func   SS      +12.5                +25.4                +9.2                 +28.9
+func   TT      +141.0               +15.3                +123.9               +17.1
+func   FF      +200.4               +7.0                 +175.7               +7.4
+shift  SS      +1,915.5             +25.4                +1,918.1             +28.9
+=====  ======  ===================  ===================  ===================  ===================
+
+Revision 1's standard-cell power is 25.13 mW (limit 25.3) and the grade's 26.61 mW (goal 28.0), 92.95 and 96.71 mW
+with the macros. IR drop is 1.08% and 1.32% on revision 1's rails and 1.12% and 1.36% on the grade's. DRC found
+no violation in either layout's 50 windows (75,582 and 73,535 stock markers). Revision 1's frozen check passed with
+3,408 cells added, 3,002 removed and none moved, the new register being the clock tree's one new sink.
+
+First run, commit 93d4405
+-------------------------
 
 ``make signoff`` ran once on a clean checkout of 93d4405 with an empty ``build/``, this time in an empty environment
 (``env -i`` with only ``PATH`` and an empty home folder), as one command. It built the three layouts, and each
@@ -52,42 +131,13 @@ iex_rev1 checks, aa08878    0                revision 1's own checks, run afterw
 side with the sign-off of revision 1, and the abstract comparison printed ``outline, pins and supply shapes equal``
 (186.246 by 125.82 um, 1,109 pins, 34 supply shapes).
 
-The sign-off runs ended with::
-
-    SIGNOFF PASS iex_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS iex: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS iex_rev1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-
-The final DEF of release 1.1's layout has sha256 ``198aff52...7a67153`` as in every release since 1.1. Revision 1's
-is ``fb8feffc40604d7e...`` and the grade's ``ad557e986bdd9418...``, both equal to the working builds of
-``counter_reset.rst``. ``runs/signoff.csv`` was written by the three runs' ``--record``. The floorplan check printed
-``OPEN floorplan_die_ratio`` on each layout, the outline's miss that ``signoff/pending`` lists.
-
-Worst slack in each mode and corner, from the ``slack`` checks, in ps:
-
-=====  ======  ===================  ===================  ===================  ===================
-Mode   Corner  iex_rev1 setup       iex_rev1 hold        iex_1250 setup       iex_1250 hold
-=====  ======  ===================  ===================  ===================  ===================
-func   SS      +12.5                +25.4                +9.2                 +28.9
-func   TT      +141.0               +15.3                +123.9               +17.1
-func   FF      +200.4               +7.0                 +175.7               +7.4
-shift  SS      +1,915.5             +25.4                +1,918.1             +28.9
-=====  ======  ===================  ===================  ===================  ===================
-
-Revision 1's standard-cell power is 25.13 mW (limit 25.3) and the grade's 26.61 mW (goal 28.0), 92.95 and 96.71 mW
-with the macros. IR drop is 1.08% and 1.32% on revision 1's rails and 1.12% and 1.36% on the grade's. DRC found
-no violation in either layout's 50 windows (75,582 and 73,535 stock markers). Revision 1's frozen check passed with
-3,408 cells added, 3,002 removed and none moved, the new register being the clock tree's one new sink. Every own
-check passed on each layout, the floorplan check with ``OPEN floorplan_die_ratio``, and the scan check shifted 578
-bits through revision 1's longest chain.
-
 What was not run
 ----------------
 
-``make signoff`` did not end with exit 0 in one command: its own checks ran afterwards from commit aa08878, whose
-change is the Makefile's passing of the kit's path alone. A CI run of a clean clone of aa08878 in an empty environment passed here in 4,062 s beside the release run's last
-sign-off, which slowed it; no CI run of these commits on the CI machine had ended before this record.
-DRC beyond each sign-off draw of 50 windows was not run on the new layouts.
+The first run's ``make signoff`` ended with exit 2, and its own checks ran afterwards from aa08878; the second run
+passed as one command. DRC beyond each sign-off draw of 50 windows was not run on the release 2.1 layouts. The
+second run's commit was not run by CI on this machine before this record; a clean clone of aa08878 passed CI here
+in 4,062 s beside the first run's last sign-off.
 
 Release 2.0
 ===========
