@@ -203,17 +203,33 @@ Commit     Result  Time (s)
 =========  ======  ==========
 
 Between the two commits the counter-access fix, with the 74 trials that it adds to ``+test=core_reset``, entered
-revision 1's and the grade's function runs and the grade's flow, and the floorplan check gained its ratio test. On
-this machine revision 1's function run grew from 230 s (b4e231d, quiet machine) to 514 s (aa08878, beside a release
-run), while the early checks, whose inputs did not change for ``iex``, grew from 483 and 750 s to 1,289 and 2,028 s,
-so the load beside that run weighs more than the new trials. What set the CI machine's 3,909 s is not known,
-since it reports no step times.
+revision 1's and the grade's function runs and the grade's flow, and the floorplan check gained its ratio test.
+A clean clone of 8a73017, which runs the same CI as 5314e8a, passed ``.ci/run`` here with an empty home folder in
+4,069 s, alone on the machine. Against b4e231d's 28-minute run, every step took two to three times as long,
+including those whose inputs did not change for ``iex``:
+
+==================  ===========  ===========
+Step (s)            b4e231d      8a73017
+==================  ===========  ===========
+function_rev1       230          386
+place               197          306
+early               483          1,116
+grade_route         250          588
+grade_early         750          2,183
+routing             475          1,140
+slack               370          1,058
+==================  ===========  ===========
+
+The grade's early check sets the first phase and the routing check the second. Since the unchanged steps slowed as
+much as the changed ones, we take the machine's speed, not the new trials, as the main cause, but we have not
+shown it: no run of b4e231d was repeated today.
 
 What stays open
 ---------------
 
 * The specification's aim of 30 minutes was met on this machine (28 minutes for b4e231d) and on the CI machine for
-  3de5b17 (25 minutes), but the CI machine's last run, of 5314e8a, took 65 minutes.
+  3de5b17 (25 minutes), but the CI machine's last run, of 5314e8a, took 65 minutes and 8a73017 took 68 minutes
+  here.
 * The CI machine's free disk is not known. CI prints it at its start and end.
 * The time of release 1.0's CI parts on the tools of its day is not known, so the growth of the sign-off steps
   is measured only on today's tools.
